@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module sb_sync (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // no reset, so that neither domain's reset can restart a handshake
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule
