@@ -1,0 +1,167 @@
+==========================
+Chimney-SB design review
+==========================
+
+The plan was reviewed before design work began, against the requirements
+alone, by working concrete cases through it. Every finding below was shown
+with a failing case and was fixed in the plan, which the Specification now
+follows. The column on the right names the testbench run, assertion or
+sign-off run that shows the fix holds. Runs of the testbench are named by
+their plus-argument.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four releases in each of two cycles from 12 live epochs reach 20
+       epochs, or an atomic takes the seventeenth of 16 rows. A row is shared,
+       never empties, and dispatch stops for good.
+     - high
+     - Epoch rows are a pool of 32 credits (release and fence one, atomic
+       two), reserved for the cycle in flight like the other pools.
+     - +test=limits (back-to-back releases and atomics from a nearly full
+       pool), Murphi ordering model
+   * - 2
+     - 1,250 ps less 500 input delay, 30 uncertainty, 36 setup, 15 clock
+       derate and 46 port buffer leaves 623 ps, and the planned 650 ps of
+       logic becomes 683 ps at 5% derate.
+     - high
+     - Every credit sum is precomputed from registered state, leaving about
+       550 ps of logic after the pins.
+     - placed timing of sb_credit at SS
+   * - 3
+     - Banks and credit manager fill the whole height, so 820 switching
+       dispatch and drain ports reach only partition pins, with no room for
+       the top's port buffers.
+     - high
+     - Eight top rows (2.16 um) at the north and south edges hold the port
+       buffers and the interleave-bit ties.
+     - floorplan check in CI
+   * - 4
+     - A drain taken in cycle 100, a reset in cycles 110 to 113, and its
+       acknowledge in cycle 160 becomes a 97th store credit, or is matched
+       to a new drain and releases a fence early.
+     - high
+     - The L1 banks share the reset and drop what they owe. A bank ignores an
+       acknowledge that it does not owe.
+     - +test=resets, with the assertion that no acknowledge arrives unowed
+   * - 5
+     - Counting six registers on the fence release path puts the throttle low
+       in a+6 and the first dispatch in a+7, with no margin.
+     - medium
+     - Four registers and no top register on the return path: throttle low in
+       a+5, first dispatch in a+6.
+     - +test=ordering (assertion of at most 7 cycles)
+   * - 6
+     - One throttle for every class lets an atomic reserve that leaves 3
+       credits hold plain stores to 1.5 a cycle.
+     - medium
+     - One throttle bit per class.
+     - +test=workload (commit_per_cycle with an atomic reserve set)
+   * - 7
+     - With watermark 8 and 7 entries per bank, a fence closes the epoch but
+       no bank drains until the 32-cycle timer.
+     - medium
+     - The drain epoch carries a closed bit, which makes the head eligible.
+     - +test=ordering (fence after steady stores, release latency)
+   * - 8
+     - The two halves of one granule, committed as a pair, are matched a
+       cycle apart, and the second finds no entry yet and takes another.
+     - medium
+     - A commit is also matched against the allocation between match and
+       write.
+     - +test=coalesce, Murphi bank pipeline model
+   * - 9
+     - In the first cycle after ``rst_n`` is registered low the registered
+       ready and valid outputs are still high, so stores are taken into a
+       state being cleared.
+     - medium
+     - The registered reset gates the handshake outputs directly, and a
+       transfer in the first reset cycle is discarded.
+     - +test=resets (every port in each reset cycle and the first cycle
+       after)
+   * - 10
+     - A core reset clears the acknowledge and read data after the ring side
+       has seen the acknowledge once, so the ring takes a wrong value or
+       repeats the access.
+     - medium
+     - The core side keeps its acknowledge and read data while the
+       synchronized request is high.
+     - +test=resets (core reset during a ring read and during a ring write)
+   * - 11
+     - One granule written every 20 cycles keeps a single entry below the
+       watermark for about 1,900 cycles, because each merge restarts the idle
+       timer.
+     - medium
+     - The head drains once it was allocated 32 or more cycles ago.
+     - +test=coalesce (sparse stores to one granule, drain time)
+   * - 12
+     - Ports without a budget were given 500 ps, the loosest input budget,
+       not the tightest.
+     - low
+     - 600 ps for ``drainN_ready`` and ``rst_n``, 625 ps for
+       ``commitN_ready``.
+     - sign-off sdc check
+
+Second review
+=============
+
+The interface decisions taken after the plan were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The L1 bank holds ready low while stores keep arriving for its bank.
+       Nothing stops commits to a full bank, and stores are lost.
+     - high
+     - The top counts free entries per bank and lowers ready while any bank
+       has fewer than four.
+     - +test=limits (one bank filled with its drain port not ready, no store
+       lost)
+   * - 2
+     - With a ready signal per port, port 1 can be taken while port 0 waits,
+       so a younger store overtakes an older one.
+     - high
+     - One registered ready drives both ``commitN_ready``.
+     - +test=ordering, with the assertion in every run that the two ready
+       outputs are equal
+   * - 3
+     - An operation squashed after dispatch never commits, so every later
+       commit is matched to the wrong epoch.
+     - high
+     - The core presents an operation only once it cannot be squashed, and
+       every store, release and atomic commits exactly once in program
+       order. This is a rule of the core, so the block has no logic for it.
+     - +test=ordering (the epoch of every drained store is checked)
+   * - 4
+     - A fence or atomic reserve of one leaves seven usable credits, fewer
+       than the eight needed to cover the cycle in flight and the next, so
+       that class is held for ever.
+     - high
+     - A pool covers the cycle in flight only when its throttle bit was low,
+       and reserves are capped at 92 stores, 4 fences and 4 atomics.
+     - +test=limits (reserves at their ceilings, fences and atomics still
+       dispatch)
+   * - 5
+     - A reply sent by a node meets a flit being forwarded through it, and
+       one of them is lost.
+     - medium
+     - One request is outstanding on the whole ring, and writes are answered
+       too.
+     - +test=ring

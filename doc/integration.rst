@@ -1,0 +1,273 @@
+============================
+Chimney-SB integration notes
+============================
+
+Chimney-SB is placed once in every core, between the core's dispatch and
+commit stages on the north and west sides and the four L1 data-cache banks
+on the south side. The register ring and the test ports enter on the east
+side. This page lists what you must provide around it and what you get from
+the build. The ports themselves are given in the Interface document.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - What you provide
+   * - ``clk``
+     - The core clock, 1.25 ns in functional mode and 10 ns in scan shift.
+       It enters on the north edge and must arrive at the block's clock pin
+       balanced with the core's registers that drive dispatch and commit and
+       with the L1 banks' registers.
+   * - ``rst_n``
+     - The core reset, active low, from a register of the core's reset
+       controller, synchronous to ``clk``, with 600 ps of budget. The core
+       and the four L1 banks must take the same reset in the same cycles.
+       Every core-domain register clears at the first edge at which the
+       block's registered copy is low, so one cycle of reset is enough.
+   * - ``ring_clk``
+     - The ring clock, 10 ns, asynchronous to ``clk``, also 10 ns in scan
+       shift. It enters on the east edge and reaches only the ring node.
+   * - ``ring_rst_n``
+     - The ring reset, active low, synchronous to ``ring_clk``. It must reset
+       the ring master and every node of the ring in the same ring cycles.
+
+Either reset can be applied alone, at any time and in mid-traffic. At power-up
+apply both with the clocks running. Scan shift runs both clocks at 100 MHz,
+and ``scan_en`` must be held low in functional mode.
+
+The core's obligations
+======================
+
+At dispatch the core must:
+
+* present an operation only once it can no longer be squashed,
+* put the valid slots of a cycle in program order, slot 0 first,
+* never dispatch class k in a cycle that follows one in which
+  ``disp_throttle[k]`` is high,
+* not dispatch while its own reset is low.
+
+At commit the core must:
+
+* commit every dispatched store, release and atomic exactly once, in program
+  order, and never commit a fence,
+* commit an operation dispatched in cycle d in cycle d+4 or later,
+* put the older store on port 0 and use port 1 only together with port 0,
+* keep presenting the oldest untaken store until it is taken.
+
+The core must not expect both commit ports to be taken in every cycle. Ready
+falls for a cycle after a pair to one bank, and for longer while a bank is
+nearly full.
+
+The L1 bank's obligations
+=========================
+
+Each L1 bank N is connected to drain port N and must:
+
+* take a drain in any cycle in which ``drainN_valid`` and ``drainN_ready``
+  are high (it may hold ``drainN_ready`` low for any time),
+* acknowledge each drain exactly once, in drain order, no earlier than the
+  cycle of its transfer,
+* return no acknowledge for a drain taken before a core reset, including one
+  taken in the first cycle in which ``rst_n`` is low.
+
+At most 16 drains of a port are owed an acknowledge at once. To keep one drain
+a cycle on a port, acknowledge within 16 cycles. At the sustained rate of two
+commits a cycle spread over the four banks, 32 cycles are enough. A slower
+L1 bank lowers the rate but loses nothing.
+
+The L1 bank receives the granule address with bits [1:0] equal to its own
+number, the merged data and the OR of the masks. It does not learn which
+stores were merged, and an atomic arrives as an ordinary drain of its own.
+
+The ring master's obligations
+=============================
+
+The master sits on the same ring as every other node of the core. It must:
+
+* keep at most one request outstanding on the whole ring, and send the next
+  one only after the reply to the last one or after a ring reset,
+* send a frame's three flits in consecutive ring cycles,
+* set the hop count of a request to the number of nodes between the master
+  and the target, so the first node is reached with hop 0,
+* treat a request that comes back to it unanswered as addressed beyond the
+  last node,
+* read a register back after a ring reset if it needs to know whether a write
+  in flight took effect.
+
+A ring holds at most 64 nodes. The block answers every request that it takes,
+writes included, unless a ring reset intervenes. The reply's delay depends on
+the phase of the two clocks, so the master must not time out a request while
+the block's clocks are running and no reset is applied.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Ports
+     - Level
+     - Notes
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``u_bank0``
+     - chains of the bank's core-domain flops
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - ``u_bank1``
+     -
+   * - ``scan_in[23:16]``, ``scan_out[23:16]``
+     - ``u_bank2``
+     -
+   * - ``scan_in[31:24]``, ``scan_out[31:24]``
+     - ``u_bank3``
+     -
+   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - ``u_credit``
+     -
+   * - ``scan_in[47:40]``, ``scan_out[47:40]``
+     - top
+     - the top's own chains, with the ``ring_clk`` flops on chains of their
+       own
+
+Every chain has at most 800 flops and shifts at 100 MHz. The scan flops have
+only an inverting output, so a chain may invert its data. The number of
+inversions of each chain is written by the scan stitching and must be taken
+into the test patterns. ``scan_en`` also enables every clock gate, so every
+flop shifts.
+
+Floorplan at the core level
+===========================
+
+The block is a 2:1 rectangle of about 325 x 162 um (a first estimate). Pins
+are on the north edge for dispatch, throttle, clock and reset, on the west edge
+for commit, on the south edge for drain and on the east edge for the ring and
+test. The block routes on M1 to M7 and leaves a third of the M7 tracks free
+as vertical stripes at a fixed pitch, for the core's load-result buses. Its
+supply pins are M7 straps between those stripes. The specification's 3% of
+static drop is counted from those pins and is used up inside the block, so
+the core's grid must carry the drop above them in its own budget.
+
+Hand-off views
+==============
+
+Each revision (base and ECO) is handed off as a set of views for every level.
+``make handoff`` builds them from a clean checkout, and ``make signoff``
+rebuilds every level and runs sign-off before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``NAME.gds``
+     - merged GDS of the level, partitions included at the top
+   * - Abstract
+     - ``NAME.lef``
+     - pins, obstructions and the M7 stripes left free
+   * - Timing models
+     - ``NAME_ss.lib``, ``NAME_ff.lib``
+     - the level at the slow and the fast corner
+   * - Netlist
+     - ``NAME.v``
+     - routed netlist with scan stitched
+   * - Parasitics
+     - ``NAME.spef``
+     - extracted parasitics of the routed level
+   * - Constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the level's constraints by mode
+
+``make handoff`` writes them to ``build/handoff/base/NAME/`` and
+``build/handoff/eco/NAME/``, where NAME is ``sb_top``, ``sb_bank`` or
+``sb_credit``. The views are never committed. The SRAM timing inside them
+comes from a single-corner model of the macro and is an estimate.
+
+Partition port budgets
+======================
+
+The partitions are hardened on their own, so each partition port gets a budget
+that the top honours. The budgets follow the first top placement and are
+written into each partition's constraints from it. Until that placement the
+column on the right cannot be filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 26 20
+
+   * - Partition
+     - Ports
+     - Dir
+     - Path
+     - Budget from the flow
+   * - ``sb_credit``
+     - ``disp_valid``, ``disp_class``, ``disp_rob_tag``
+     - in
+     - top pins through the north strip, no register
+     - input delay after the first top placement
+   * - ``sb_credit``
+     - ``disp_throttle``
+     - out
+     - throttle register to the top's reset gate and the north pins
+     - output delay after the first top placement
+   * - ``sb_credit``
+     - ``report_valid``, ``report_bank``
+     - in
+     - top's report register
+     - after the first top placement
+   * - ``sb_credit``
+     - ``return_valid``, ``return_epoch``, ``return_count``,
+       ``return_atomic``
+     - in
+     - bank return register (E1), through the top with no register
+     - after the first top placement
+   * - ``sb_credit``
+     - ``order_valid``, ``order_epoch``, ``order_kind``, ``drain_epoch``,
+       ``drain_epoch_closed``, ``oldest_valid``, ``oldest_rob_tag``
+     - out
+     - credit manager registers to the top's tagging logic, the banks and
+       the register file
+     - after the first top placement
+   * - ``sb_credit``
+     - ``store_reserve``, ``fence_reserve``, ``atomic_reserve``
+     - in
+     - top's register file
+     - after the first top placement
+   * - ``sb_bank``
+     - ``cmt_*``
+     - in
+     - top's per-bank output register
+     - after the first top placement
+   * - ``sb_bank``
+     - ``entry_freed``, ``entry_merged``, ``return_*``, ``parity_error``
+     - out
+     - bank registers to the top's counts, the credit manager and the
+       register file
+     - after the first top placement
+   * - ``sb_bank``
+     - ``drain_valid``, ``drain_addr``, ``drain_data``, ``drain_mask``
+     - out
+     - drain output register through the south strip
+     - output delay after the first top placement
+   * - ``sb_bank``
+     - ``drain_ready``, ``drain_ack``
+     - in
+     - south pins through the south strip
+     - input delay after the first top placement
+   * - ``sb_bank``
+     - ``drain_epoch``, ``drain_epoch_closed``, ``drain_watermark``
+     - in
+     - credit manager and register file, registered at the bank's input
+     - after the first top placement
+
+For a path that passes through the top without a register, the partition's
+budget is the top's pin budget plus the delay of the strip buffer and the
+wire. For a path between two partitions, the cycle is split between the
+driving partition, the top's wire and the receiving partition in proportion
+to the delays of the first placement, and each partition keeps its share.
