@@ -3,7 +3,7 @@
 package sb_pkg;
 
   // sizing
-  localparam int BANK_ENTRIES = 48;
+  localparam int BANK_ENTRIES = 40;
   localparam int ENTRY_BITS = $clog2(BANK_ENTRIES);
   localparam int BANKS = 4;
   localparam int SLOTS = 4;
