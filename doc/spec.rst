@@ -51,9 +51,11 @@ The whole design is planned at about 126,000 placed cells and eight SRAMs.
 The cell counts are estimates until the first synthesis.
 
 The number of entries in each bank (``BANK_ENTRIES`` in ``sb_pkg``) is the
-sizing parameter. It is planned at 48 and may lie between 32 and 64 without
-changing any rate. It is set once after the first synthesis, to bring the
-total nearest 126,000 placed cells, and is never changed to meet timing. The
+sizing parameter. It may lie between 32 and 64 without changing any rate. It
+was planned at 48 and set once, from the first synthesis and placement of
+every level, to 40, which brings the total nearest 126,000 placed cells (run
+record "Bank entries from the first synthesis"). It is never changed to meet
+timing. The
 upper end is fixed by the SRAM depth, because an entry's data sits in the SRAM
 row of the same index and each SRAM has 64 rows. If you change it, check
 the scan chain lengths again (see Test and scan).
@@ -424,7 +426,7 @@ expanded to bits.
      - 1
      - a store may still merge, cleared when the entry is selected
 
-An entry holds 92 flops, so 48 entries take about 4,400 of the bank's flops.
+An entry holds 92 flops, so 40 entries take about 3,700 of the bank's flops.
 The age rule of the drain needs no field per entry, because only the oldest
 waiting entry is ever tested. The bank keeps a record of the allocations of
 the last 32 cycles instead.
@@ -822,7 +824,7 @@ for every flop and an assumed mean of 0.09 um² for every other cell.
      - about 4,520
      - 107 x 43 (4,601 um²)
 
-The bank's flops are the entries (about 4,400 at 48 entries), the input, write
+The bank's flops are the entries (about 3,700 at 40 entries), the input, write
 and drain output registers, the read pipeline, the allocation record and 16
 owed acknowledges. The credit manager's are mainly the scoreboard (32 rows of
 36 bits) and the store tracker. The two SRAMs of a bank take 2 x 8.36 x 28 um,
@@ -964,7 +966,7 @@ own. The scan ports are declared in the RTL with the outputs tied low and are
 stitched by the flow after a first global placement, by location.
 
 The longest chain has at most 800 flops, or 8 us of shift at 100 MHz. A bank
-of about 5,400 flops gives about 680 flops a chain at 48 entries. Each entry
+of about 4,600 flops gives about 580 flops a chain at 40 entries. Each entry
 adds 92 flops, so above about 58 entries a bank would exceed 800 flops a chain
 with 8 chains.
 
