@@ -27,6 +27,9 @@ Documents
        the ports in reset, and the outcome wherever requests meet
    * - `Design review <design_review.html>`_
      - the faults found in the plan, their fixes and the runs that cover them
+   * - `Model checking <model.html>`_
+     - the two protocol models, what they check and leave out, and what they
+       found
    * - `Integration notes <integration.html>`_
      - what the core, the L1 banks and the ring master must provide, scan,
        the hand-off views and the partition port budgets

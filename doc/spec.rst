@@ -235,9 +235,13 @@ The classes are:
    * - Epoch rows
      - 32
      - none
-     - when the row's epoch is complete
+     - when ``drain_epoch`` moves past the row's epoch
 
 After a reset 31 epoch rows are free, because the open epoch 0 holds one.
+Note that a row must not return as soon as its epoch is complete. An epoch can
+complete before an older one, and an empty epoch between two fences completes
+at once, so its identifier could be given out again while the drain epoch has
+not yet passed it, and two live epochs would then share a row.
 
 Dispatch has no ready signal. Its only flow control is ``disp_throttle``,
 registered in the credit manager, with one bit per class in class order.
@@ -331,6 +335,12 @@ uncommitted count to its bank's count in the same update that takes the top's
 report of its commit, and leaves the bank's count only with the drain return
 that follows its acknowledge. A late report can only hold the drain epoch
 back, never advance it early.
+
+The banks' copy of ``drain_epoch`` is exactly one cycle behind the credit
+manager's, and a store reaches its bank entry at least nine cycles after its
+dispatch. Keep it so: a register added on the ``drain_epoch`` path that made it
+as long as the path from dispatch to allocation would let a bank drain a store
+of a reused row under the row's old epoch.
 
 A store of an epoch is therefore never presented at a drain port before every
 store of the older epochs has been acknowledged, while stores of one epoch in
