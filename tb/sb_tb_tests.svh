@@ -1,0 +1,677 @@
+// Store buffer testbench cases
+
+  // Sustained stores to different banks, the drain burst, then mixed classes
+  task automatic test_workload();
+    int c0;
+    int n0;
+    int wait_all;
+    real rate;
+
+    phase("atomic reserve 4, so the atomic pool is short while stores run");
+    ring_write(REG_ATOMIC_RESERVE, 4);
+
+    phase("sustained pairs of stores to different banks");
+    set_l1(100, 1, 3);
+    mix_reuse = 10;
+    max_inflight = 16;
+    gen_mode = GEN_WORKLOAD;
+    wait_cycles(300);
+    c0 = cycle;
+    n0 = commit_count;
+    wait_cycles(2000);
+    rate = real'(commit_count - n0) / real'(cycle - c0);
+    $display("FIGURE commit_per_cycle %0.3f", rate);
+    phase($sformatf("%0d commits in %0d cycles", commit_count - n0, cycle - c0));
+
+    phase("fill every bank with its drain port held");
+    set_l1(0, 1, 2);
+    wait_cycles(40);
+    gen_mode = GEN_NONE;
+
+    // Measure from the third cycle after the ports are released, so that the
+    // held drains and the refill behind them stay out of the window.
+    set_l1(100, 1, 2);
+    wait_cycles(3);
+    wait_all = 0;
+    while (!all_drain_valid) begin
+      @(posedge clk);
+      wait_all++;
+      if (wait_all > 60) bench_fail("no cycle with a drain presented on every port");
+    end
+    c0 = cycle;
+    n0 = drain_total;
+    wait_cycles(10);
+    rate = real'(drain_total - n0) / real'(cycle - c0);
+    $display("FIGURE drain_per_cycle %0.3f", rate);
+    wait_idle(2000, "drain burst");
+
+    phase("mixed classes with random drain ready");
+    ring_write(REG_ATOMIC_RESERVE, 0);
+    mix_release = 4;
+    mix_fence = 2;
+    mix_atomic = 3;
+    mix_reuse = 15;
+    mix_zero = 2;
+    set_l1(85, 1, 6);
+    gen_mode = GEN_MIXED;
+    wait_cycles(1200);
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Fences, releases and atomics, with the order of every drain checked
+  task automatic test_ordering();
+    sb_op op;
+    sb_op fence;
+    sb_op held[$];
+    int last_ack;
+
+    phase("random classes, random ready and acknowledge latency");
+    mix_release = 15;
+    mix_fence = 8;
+    mix_atomic = 8;
+    mix_reuse = 30;
+    mix_zero = 3;
+    pair_pct = 70;
+    set_l1(70, 1, 12);
+    gen_mode = GEN_MIXED;
+    wait_cycles(1500);
+    gen_mode = GEN_NONE;
+    wait_idle(3000, "random classes");
+
+    phase("fence after steady stores below the watermark");
+    set_l1(100, 2, 2);
+    for (int i = 0; i < 28; i++) held.push_back(push_op(CLASS_STORE, i % 4, 1'b0));
+    fence = push_op(CLASS_FENCE, 0, 1'b0);
+    for (int i = 0; i < 4; i++) void'(push_op(CLASS_STORE, i, 1'b0));
+    wait_idle(400, "fence after stores");
+
+    // the closed epoch drains every bank at once, well before the age limit
+    last_ack = 0;
+    foreach (held[i]) if (held[i].ack_cycle - held[i].commit_cycle > last_ack) last_ack = held[i].ack_cycle - held[i].commit_cycle;
+    phase($sformatf("stores before the fence acknowledged at most %0d cycles after their commit", last_ack));
+    if (last_ack > 24) bench_fail("stores below the watermark waited for the age limit after a fence");
+
+    phase("fence with slow acknowledges on one bank");
+    l1_ready_pct[2] = 100;
+    ack_min[2] = 20;
+    ack_max[2] = 30;
+    for (int i = 0; i < 12; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    void'(push_op(CLASS_STORE, 2, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    for (int i = 0; i < 8; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
+    wait_idle(800, "fence with slow acknowledges");
+    set_l1(100, 1, 4);
+
+    phase("release after stores to the other banks");
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 9; i++) void'(push_op(CLASS_STORE, (round + 1 + i % 3) % 4, 1'b0));
+      op = push_op(CLASS_RELEASE, round, 1'b0);
+      void'(push_op(CLASS_STORE, round, 1'b1));
+      void'(push_op(CLASS_STORE, (round + 1) % 4, 1'b0));
+    end
+    wait_idle(800, "releases");
+
+    phase("atomics back to back, to one granule and with stores");
+    for (int i = 0; i < 6; i++) void'(push_op(CLASS_ATOMIC, 1, i > 0));
+    void'(push_op(CLASS_STORE, 1, 1'b1));
+    void'(push_op(CLASS_STORE, 1, 1'b1));
+    void'(push_op(CLASS_ATOMIC, 1, 1'b1));
+    void'(push_op(CLASS_STORE, 1, 1'b1));
+    wait_idle(800, "atomics");
+
+    phase("several releases, fences and atomics in one cycle");
+    for (int round = 0; round < 6; round++) begin
+      void'(push_op(CLASS_STORE, round % 4, 1'b0));
+      void'(push_op(CLASS_RELEASE, (round + 1) % 4, 1'b0));
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+      void'(push_op(CLASS_ATOMIC, (round + 2) % 4, 1'b0));
+      void'(push_op(CLASS_RELEASE, (round + 3) % 4, 1'b0));
+      void'(push_op(CLASS_ATOMIC, round % 4, 1'b0));
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+    end
+    wait_idle(1500, "closing operations in one cycle");
+  endtask
+
+  // Coalescing, same-bank pairs, idle drain and watermark
+  task automatic test_coalesce();
+    logic [47:0] granule;
+    int t0;
+    int drains;
+    sb_entry entry;
+
+    phase("two halves of one granule as a pair, every bank");
+    set_l1(100, 1, 3);
+    pair_pct = 100;
+    for (int b = 0; b < 4; b++) begin
+      granule = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granule, 16'h00ff));
+      void'(push_store(CLASS_STORE, granule, 16'hff00));
+      granule = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granule, 16'h0ff0));
+      void'(push_store(CLASS_STORE, granule, 16'h0ff0));
+    end
+    wait_idle(300, "pairs to one granule");
+
+    phase("one granule on port 0 in consecutive cycles");
+    pair_pct = 0;
+    for (int b = 0; b < 4; b++) begin
+      granule = fresh_addr(b);
+      for (int i = 0; i < 5; i++) void'(push_store(CLASS_STORE, granule, 16'h0001 << (3 * i)));
+    end
+    wait_idle(300, "consecutive stores to one granule");
+
+    phase("one granule in consecutive cycles, its epoch already closed");
+    for (int b = 0; b < 4; b++) begin
+      granule = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granule, 16'h00ff));
+      void'(push_store(CLASS_STORE, granule, 16'h0f00));
+      if (b % 2 == 0) void'(push_store(CLASS_ATOMIC, granule, 16'hffff));
+      else void'(push_op(CLASS_RELEASE, (b + 1) % 4, 1'b0));
+    end
+    wait_idle(300, "consecutive stores of a closed epoch");
+    disp_width = 1;
+    for (int b = 0; b < 4; b++) begin
+      granule = fresh_addr(b);
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+      void'(push_op(CLASS_STORE, (b + 2) % 4, 1'b0));
+      void'(push_store(CLASS_STORE, granule, 16'h00ff));
+      void'(push_store(CLASS_STORE, granule, 16'h0f00));
+      void'(push_store(CLASS_ATOMIC, granule, 16'hffff));
+      void'(push_op(CLASS_STORE, (b + 2) % 4, 1'b0));
+      wait_idle(300, "consecutive stores of a closed epoch, one dispatch a cycle");
+    end
+    disp_width = 4;
+
+    phase("one granule across a release, an atomic and a fence");
+    pair_pct = 100;
+    granule = fresh_addr(3);
+    void'(push_store(CLASS_STORE, granule, 16'h000f));
+    void'(push_store(CLASS_RELEASE, granule, 16'h00f0));
+    void'(push_store(CLASS_STORE, granule, 16'h0f00));
+    void'(push_store(CLASS_ATOMIC, granule, 16'hf000));
+    void'(push_store(CLASS_STORE, granule, 16'hffff));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    void'(push_store(CLASS_STORE, granule, 16'h0003));
+    void'(push_store(CLASS_STORE, granule, 16'h0030));
+    wait_idle(400, "granule across epochs");
+
+    phase("same-bank pairs of different granules");
+    for (int i = 0; i < 24; i++) void'(push_op(CLASS_STORE, 2, 1'b0));
+    for (int i = 0; i < 12; i++) begin
+      void'(push_op(CLASS_STORE, 1, 1'b0));
+      void'(push_op(CLASS_STORE, 1, 1'b1));
+    end
+    wait_idle(400, "same-bank pairs");
+
+    phase("one granule every cycle while its entry ages and drains");
+    pair_pct = 50;
+    granule = fresh_addr(2);
+    for (int i = 0; i < 70; i++) void'(push_store(CLASS_STORE, granule, random_mask()));
+    wait_idle(600, "dense stores to one granule");
+
+    phase("sparse stores to one granule drain 32 cycles after allocation");
+    granule = fresh_addr(2);
+    watch_addr = granule;
+    watch_commit = -1;
+    watch_first_valid = -1;
+    drains = model.drain_count[2];
+    for (int i = 0; i < 5; i++) begin
+      void'(push_store(CLASS_STORE, granule, 16'h0001 << i));
+      wait_cycles(20);
+    end
+    wait_idle(200, "sparse stores");
+    if (model.drain_count[2] - drains < 2) bench_fail("sparse stores drained in fewer than two entries");
+    if (watch_first_valid < 0 || watch_commit < 0) bench_fail("the first sparse store or its drain was not seen");
+    t0 = watch_first_valid - watch_commit;
+    phase($sformatf("sparse granule drained %0d cycles after its first commit", t0));
+    if (t0 < AGE_MIN_LATENCY || t0 > AGE_LIMIT + 14) begin
+      bench_fail($sformatf("idle head drained %0d cycles after its commit, expected %0d to %0d",
+                           t0, AGE_MIN_LATENCY, AGE_LIMIT + 14));
+    end
+
+    phase("watermark 4: three entries wait, the fourth starts the drain");
+    ring_write(REG_DRAIN_WATERMARK, 4);
+    ring_expect_read(REG_DRAIN_WATERMARK, 4);
+    drains = model.drain_count[3];
+    for (int i = 0; i < 3; i++) void'(push_op(CLASS_STORE, 3, 1'b0));
+    wait_cycles(15);
+    if (model.drain_count[3] != drains) bench_fail("bank 3 drained below the watermark before the age limit");
+    void'(push_op(CLASS_STORE, 3, 1'b0));
+    t0 = cycle;
+    while (model.drain_count[3] == drains) begin
+      @(posedge clk);
+      if (cycle - t0 > 18) bench_fail("bank 3 did not drain on reaching the watermark");
+    end
+    phase($sformatf("watermark drain %0d cycles after the fourth store was queued", cycle - t0));
+    wait_idle(200, "watermark");
+
+    phase("watermark 1 and 0 drain a single store at once");
+    for (int wm = 1; wm >= 0; wm--) begin
+      ring_write(REG_DRAIN_WATERMARK, wm);
+      drains = model.drain_count[0];
+      void'(push_op(CLASS_STORE, 0, 1'b0));
+      t0 = cycle;
+      while (model.drain_count[0] == drains) begin
+        @(posedge clk);
+        if (cycle - t0 > 24) bench_fail($sformatf("watermark %0d: a single store did not drain", wm));
+      end
+      wait_idle(100, "low watermark");
+    end
+    ring_write(REG_DRAIN_WATERMARK, 8);
+  endtask
+
+  // Credit pools, epoch rows, a full bank, acknowledge depth and reserves at their ceilings
+  task automatic test_limits();
+    int accepted;
+    int start_count [4];
+
+    phase("store pool: 100 stores with every drain port held");
+    set_l1(0, 1, 3);
+    max_inflight = 200;
+    for (int i = 0; i < 100; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
+    wait_cycles(150);
+    if (!throttle_prev[CLASS_STORE] || !throttle_prev[CLASS_RELEASE]) bench_fail("store pool empty but stores not throttled");
+    if (program_q.size() != 4) bench_fail($sformatf("%0d stores waiting at dispatch, expected 4", program_q.size()));
+    set_l1(100, 1, 3);
+    wait_idle(600, "store pool");
+
+    phase("fence pool: eight fences behind held stores");
+    set_l1(0, 1, 3);
+    for (int i = 0; i < 4; i++) void'(push_op(CLASS_STORE, i, 1'b0));
+    for (int i = 0; i < 8; i++) void'(push_op(CLASS_FENCE, 0, 1'b0));
+    for (int i = 0; i < 4; i++) void'(push_op(CLASS_STORE, i, 1'b0));
+    wait_cycles(40);
+    set_l1(100, 1, 3);
+    wait_idle(600, "fence pool");
+
+    phase("atomic pool: twelve atomics with every drain port held");
+    set_l1(0, 1, 3);
+    for (int i = 0; i < 12; i++) void'(push_op(CLASS_ATOMIC, i % 4, 1'b0));
+    wait_cycles(60);
+    if (!throttle_prev[CLASS_ATOMIC]) bench_fail("atomic pool empty but atomics not throttled");
+    set_l1(100, 1, 3);
+    wait_idle(800, "atomic pool");
+
+    phase("epoch rows: releases and atomics back to back from a nearly full pool");
+    set_l1(0, 1, 3);
+    for (int i = 0; i < 24; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+    for (int i = 0; i < 4; i++) begin
+      void'(push_op(CLASS_ATOMIC, i, 1'b0));
+      void'(push_op(CLASS_RELEASE, i, 1'b0));
+      void'(push_op(CLASS_ATOMIC, (i + 1) % 4, 1'b0));
+    end
+    for (int i = 0; i < 8; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+    wait_cycles(80);
+    if (!throttle_prev[CLASS_RELEASE]) bench_fail("epoch rows used up but releases not throttled");
+    set_l1(60, 1, 5);
+    wait_idle(1500, "epoch rows");
+
+    phase("full bank: 60 stores to bank 0 with its drain port held");
+    set_l1(100, 1, 3);
+    l1_ready_pct[0] = 0;
+    capacity_check = 1'b1;
+    start_count[0] = model.cum_commit[0];
+    for (int i = 0; i < 60; i++) void'(push_op(CLASS_STORE, 0, 1'b0));
+    wait_cycles(150);
+    accepted = model.cum_commit[0] - start_count[0];
+    phase($sformatf("bank 0 took %0d stores, ready %b", accepted, ready_seen));
+    if (accepted > BANK_ENTRIES || accepted < BANK_ENTRIES - 5) bench_fail($sformatf("full bank took %0d stores", accepted));
+    if (ready_seen) bench_fail("commit ready high with bank 0 full");
+    l1_ready_pct[0] = 100;
+    wait_idle(800, "full bank");
+    capacity_check = 1'b0;
+
+    phase("acknowledge depth: slow acknowledges on every port");
+    set_l1(100, 200, 200);
+    for (int i = 0; i < 96; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      if (owed[p].size() != ACK_DEPTH) bench_fail($sformatf("port %0d owes %0d acknowledges, expected %0d", p, owed[p].size(), ACK_DEPTH));
+    end
+    set_l1(100, 1, 3);
+    wait_idle(1200, "acknowledge depth");
+
+    phase("reserves written above their ceilings");
+    ring_write(REG_STORE_RESERVE, 8'hff);
+    ring_expect_read(REG_STORE_RESERVE, 92);
+    ring_write(REG_FENCE_RESERVE, 8'hff);
+    ring_expect_read(REG_FENCE_RESERVE, 4);
+    ring_write(REG_ATOMIC_RESERVE, 8'h07);
+    ring_expect_read(REG_ATOMIC_RESERVE, 4);
+    set_l1(100, 1, 4);
+    for (int k = 0; k < 4; k++) begin
+      start_count[k] = cycle;
+      for (int i = 0; i < 12; i++) void'(push_op(k, i % 4, 1'b0));
+      void'(push_op(CLASS_STORE, k, 1'b0));
+      wait_idle(1500, $sformatf("class %0d at its ceiling reserve", k));
+      phase($sformatf("12 operations of class %0d done in %0d cycles at the ceiling reserves", k, cycle - start_count[k]));
+    end
+    ring_write(REG_STORE_RESERVE, 0);
+    ring_write(REG_FENCE_RESERVE, 0);
+    ring_write(REG_ATOMIC_RESERVE, 0);
+
+    phase("store reserve 60 in mid-traffic");
+    gen_mode = GEN_WORKLOAD;
+    wait_cycles(100);
+    ring_write(REG_STORE_RESERVE, 60);
+    wait_cycles(200);
+    ring_write(REG_STORE_RESERVE, 0);
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Every register, pass-through flits, parity injection and status
+  task automatic test_ring();
+    int value;
+    logic [47:0] granule;
+    int rob;
+
+    phase("reset values");
+    ring_expect_read(REG_STORE_RESERVE, 0);
+    ring_expect_read(REG_FENCE_RESERVE, 0);
+    ring_expect_read(REG_ATOMIC_RESERVE, 0);
+    ring_expect_read(REG_DRAIN_WATERMARK, 8);
+    ring_expect_read(REG_PARITY_STATUS, 0);
+    ring_expect_read(REG_PARITY_INJECT, 0);
+    ring_expect_read(REG_STATUS, 0);
+    ring_expect_read(8'h08, 0);
+    ring_expect_read(8'h3f, 0);
+
+    phase("writes, clamps and ignored bits");
+    ring_write(REG_STORE_RESERVE, 8'h5a);
+    ring_expect_read(REG_STORE_RESERVE, 8'h5a);
+    ring_write(REG_STORE_RESERVE, 8'hda);
+    ring_expect_read(REG_STORE_RESERVE, 92);
+    ring_write(REG_STORE_RESERVE, 8'h5d);
+    ring_expect_read(REG_STORE_RESERVE, 92);
+    ring_write(REG_STORE_RESERVE, 8'h5c);
+    ring_expect_read(REG_STORE_RESERVE, 92);
+    ring_write(REG_STORE_RESERVE, 8'h25);
+    ring_expect_read(REG_STORE_RESERVE, 8'h25);
+    ring_write(REG_FENCE_RESERVE, 3);
+    ring_expect_read(REG_FENCE_RESERVE, 3);
+    ring_write(REG_FENCE_RESERVE, 8'hf3);
+    ring_expect_read(REG_FENCE_RESERVE, 4);
+    ring_write(REG_FENCE_RESERVE, 5);
+    ring_expect_read(REG_FENCE_RESERVE, 4);
+    ring_write(REG_ATOMIC_RESERVE, 2);
+    ring_expect_read(REG_ATOMIC_RESERVE, 2);
+    ring_write(REG_ATOMIC_RESERVE, 8'h0a);
+    ring_expect_read(REG_ATOMIC_RESERVE, 4);
+    ring_write(REG_ATOMIC_RESERVE, 6);
+    ring_expect_read(REG_ATOMIC_RESERVE, 4);
+    ring_write(REG_DRAIN_WATERMARK, 8'hea);
+    ring_expect_read(REG_DRAIN_WATERMARK, 8'h2a);
+    ring_write(REG_DRAIN_WATERMARK, 8'h15);
+    ring_expect_read(REG_DRAIN_WATERMARK, 8'h15);
+    ring_write(REG_OLDEST_ROB_TAG, 8'h55);
+    ring_write(REG_STATUS, 8'hff);
+    ring_expect_read(REG_STATUS, 0);
+    ring_write(8'h08, 8'hff);
+    ring_expect_read(8'h08, 0);
+    ring_write(8'h20, 8'h81);
+    ring_expect_read(8'h20, 0);
+    ring_expect_read(REG_STORE_RESERVE, 8'h25);
+    ring_expect_read(REG_FENCE_RESERVE, 4);
+    ring_expect_read(REG_ATOMIC_RESERVE, 4);
+
+    phase("traffic with the written reserves and watermark");
+    mix_release = 10;
+    mix_fence = 5;
+    mix_atomic = 10;
+    set_l1(100, 1, 4);
+    gen_mode = GEN_MIXED;
+    wait_cycles(300);
+    gen_mode = GEN_NONE;
+    wait_idle(800, "traffic with reserves");
+    ring_write(REG_STORE_RESERVE, 0);
+    ring_write(REG_FENCE_RESERVE, 0);
+    ring_write(REG_ATOMIC_RESERVE, 0);
+    ring_write(REG_DRAIN_WATERMARK, 8);
+
+    phase("flits for other nodes pass with the hop reduced");
+    ring_frame(8'h81, 8'h03, 8'h00);
+    ring_frame(8'h82, 8'h83, 8'h5a);
+    ring_frame(8'hbf, 8'h85, 8'hff);
+    ring_frame(8'ha5, 8'h00, 8'h00);
+    ring_frame(8'hc0, 8'h03, 8'h77);
+    ring_frame(8'hc5, 8'h84, 8'h00);
+    ring_frame(8'hff, 8'h3f, 8'h80);
+    ring_expect_read(REG_DRAIN_WATERMARK, 8);
+    ring_expect_read(REG_PARITY_STATUS, 0);
+
+    phase("parity injection on each bank");
+    for (int b = 0; b < 4; b++) begin
+      ring_write(REG_PARITY_INJECT, 1 << b);
+      ring_expect_read(REG_PARITY_INJECT, 1 << b);
+      void'(push_op(CLASS_STORE, b, 1'b0));
+      void'(push_op(CLASS_STORE, (b + 1) % 4, 1'b0));
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+      wait_idle(200, "injected store");
+      wait_cycles(10);
+      ring_expect_read(REG_PARITY_INJECT, 0);
+      ring_expect_read(REG_PARITY_STATUS, 1 << b);
+      ring_write(REG_PARITY_STATUS, ~(1 << b));
+      ring_expect_read(REG_PARITY_STATUS, 1 << b);
+      ring_write(REG_PARITY_STATUS, 1 << b);
+      ring_expect_read(REG_PARITY_STATUS, 0);
+    end
+
+    phase("injected bytes overwritten by a merge, and partly overwritten");
+    ring_write(REG_PARITY_INJECT, 4'b0110);
+    ring_write(REG_PARITY_INJECT, 4'b0000);
+    ring_expect_read(REG_PARITY_INJECT, 4'b0110);
+    granule = fresh_addr(1);
+    void'(push_store(CLASS_STORE, granule, 16'h00ff));
+    void'(push_store(CLASS_STORE, granule, 16'h00ff));
+    granule = fresh_addr(2);
+    void'(push_store(CLASS_STORE, granule, 16'h0fff));
+    void'(push_store(CLASS_STORE, granule, 16'h00ff));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    wait_idle(200, "merged injected stores");
+    wait_cycles(10);
+    ring_expect_read(REG_PARITY_STATUS, 4'b0100);
+    ring_write(REG_PARITY_STATUS, 8'hff);
+    ring_expect_read(REG_PARITY_STATUS, 0);
+
+    phase("oldest ROB tag and status with commits held");
+    commit_enable = 1'b0;
+    rob = rob_next;
+    for (int i = 0; i < 3; i++) void'(push_op(CLASS_STORE, i, 1'b0));
+    wait_cycles(12);
+    ring_expect_read(REG_STATUS, 1);
+    ring_expect_read(REG_OLDEST_ROB_TAG, rob & 8'hff);
+    commit_enable = 1'b1;
+    wait_idle(200, "held commits");
+    ring_expect_read(REG_STATUS, 0);
+    commit_enable = 1'b0;
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    rob = rob_next;
+    void'(push_op(CLASS_ATOMIC, 3, 1'b0));
+    wait_cycles(12);
+    ring_expect_read(REG_OLDEST_ROB_TAG, rob & 8'hff);
+    commit_enable = 1'b1;
+
+    phase("register reads during traffic");
+    gen_mode = GEN_MIXED;
+    for (int i = 0; i < 8; i++) begin
+      ring_read(REG_OLDEST_ROB_TAG, value);
+      ring_read(REG_STATUS, value);
+    end
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Each reset alone in mid-traffic, and accesses right after it
+  task automatic test_resets();
+    int value;
+    int offsets [5] = '{0, 5, 11, 19, 31};
+
+    phase("core reset in mid-traffic with acknowledges owed");
+    mix_release = 8;
+    mix_fence = 4;
+    mix_atomic = 4;
+    mix_reuse = 20;
+    set_l1(80, 4, 20);
+    gen_mode = GEN_MIXED;
+    wait_cycles(300);
+    while (owed[0].size() + owed[1].size() + owed[2].size() + owed[3].size() < 3) @(posedge clk);
+    core_reset_left = 4;
+    wait_cycles(6);
+    if (owed_at_reset == 0) bench_fail("no acknowledge was owed at the core reset");
+    wait_cycles(300);
+
+    phase("one-cycle core reset with a fence pending");
+    set_l1(100, 15, 25);
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    wait_cycles(3);
+    core_reset_left = 1;
+    wait_cycles(200);
+
+    phase("core reset with drains held and the store pool empty");
+    set_l1(0, 1, 3);
+    wait_cycles(80);
+    core_reset_left = 3;
+    wait_cycles(5);
+    set_l1(100, 1, 3);
+    wait_cycles(150);
+    gen_mode = GEN_NONE;
+    wait_idle(1000, "after core resets");
+
+    phase("ring reset alone in mid-traffic, during a ring write");
+    gen_mode = GEN_MIXED;
+    set_l1(90, 1, 6);
+    ring_busy = 1'b1;
+    ring_reply_done = 1'b0;
+    ring_aborted = 1'b0;
+    ring_tx.push_back(8'h80);
+    ring_tx.push_back(8'h80 | REG_DRAIN_WATERMARK);
+    ring_tx.push_back(8'd20);
+    wait_ring(4);
+    ring_after_reset.push_back(8'h80);
+    ring_after_reset.push_back(8'h00 | REG_DRAIN_WATERMARK);
+    ring_after_reset.push_back(8'h00);
+    ring_reset_left = 3;
+    wait_ring(4);
+    if (!ring_aborted || ring_reply_done) bench_fail("the ring reset did not cut the write");
+    value = 0;
+    while (!ring_reply_done) begin
+      @(posedge ring_clk);
+      value++;
+      if (value > 100) bench_fail("no reply to the request sent in the first ring cycle after the ring reset");
+    end
+    phase($sformatf("read after the ring reset gives watermark %0d", ring_reply_value));
+    ring_busy = 1'b0;
+    wait_ring(2);
+
+    phase("ring reset during a frame passing through");
+    ring_tx.push_back(8'h84);
+    ring_tx.push_back(8'h85);
+    ring_tx.push_back(8'h11);
+    wait_ring(2);
+    ring_reset_left = 2;
+    wait_ring(6);
+    ring_expect_read(REG_PARITY_STATUS, 0);
+    ring_write(REG_DRAIN_WATERMARK, 8);
+    gen_mode = GEN_NONE;
+    wait_idle(1000, "ring resets");
+
+    phase("core reset during a ring read");
+    gen_mode = GEN_MIXED;
+    foreach (offsets[i]) begin
+      ring_write(REG_DRAIN_WATERMARK, 21);
+      fork
+        ring_read(REG_DRAIN_WATERMARK, value);
+        begin
+          while (!node_busy) @(posedge clk);
+          wait_cycles(offsets[i]);
+          core_reset_left = 2;
+        end
+      join
+      phase($sformatf("core reset %0d cycles into a read: read %0d", offsets[i], value));
+      ring_expect_read(REG_DRAIN_WATERMARK, 8);
+    end
+
+    phase("core reset during a ring write");
+    foreach (offsets[i]) begin
+      ring_write(REG_STORE_RESERVE, 30);
+      fork
+        ring_write(REG_STORE_RESERVE, 45);
+        begin
+          while (!node_busy) @(posedge clk);
+          wait_cycles(offsets[i]);
+          core_reset_left = 2;
+        end
+      join
+      ring_read(REG_STORE_RESERVE, value);
+      phase($sformatf("core reset %0d cycles into a write: reserve reads %0d", offsets[i], value));
+    end
+    ring_write(REG_STORE_RESERVE, 0);
+
+    phase("ring request in the first cycle after a core reset");
+    core_reset_left = 3;
+    wait_cycles(3);
+    fork
+      ring_expect_read(REG_DRAIN_WATERMARK, 8);
+    join
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Random classes, ready, latency, ring accesses and resets
+  bit random_ring_run = 1'b0;
+
+  task automatic random_ring();
+    int value;
+    while (random_ring_run) begin
+      int r = $urandom_range(99);
+      int addr = $urandom_range(9);
+      if (r < 50) begin
+        ring_read(addr, value);
+      end else if (r < 80 && addr <= REG_DRAIN_WATERMARK) begin
+        ring_write(addr, (addr == REG_DRAIN_WATERMARK) ? $urandom_range(20) : $urandom_range(255));
+      end else if (r < 90) begin
+        ring_frame({2'b10, 6'($urandom_range(63, 1))}, 8'($urandom), 8'($urandom));
+      end else begin
+        ring_frame({2'b11, 6'($urandom)}, 8'($urandom), 8'($urandom));
+      end
+      wait_ring($urandom_range(10));
+    end
+  endtask
+
+  task automatic test_random(int seed);
+    phase($sformatf("seed %0d", seed));
+    random_ring_run = 1'b1;
+    fork
+      random_ring();
+    join_none
+    for (int segment = 0; segment < 20; segment++) begin
+      mix_release = $urandom_range(20);
+      mix_fence = $urandom_range(10);
+      mix_atomic = $urandom_range(10);
+      mix_reuse = $urandom_range(50);
+      mix_zero = $urandom_range(5);
+      mix_banks = $urandom_range(15, 1);
+      pair_pct = $urandom_range(100);
+      disp_width = $urandom_range(4, 1);
+      max_inflight = $urandom_range(40, 4);
+      for (int p = 0; p < 4; p++) begin
+        l1_ready_pct[p] = ($urandom_range(3) == 0) ? 100 : $urandom_range(100, 20);
+        ack_min[p] = $urandom_range(8, 1);
+        ack_max[p] = ack_min[p] + $urandom_range(20);
+      end
+      gen_mode = GEN_MIXED;
+      phase($sformatf("segment %0d: release %0d%% fence %0d%% atomic %0d%% banks %b", segment,
+                      mix_release, mix_fence, mix_atomic, 4'(mix_banks)));
+      wait_cycles(200);
+      if ($urandom_range(9) == 0) core_reset_left = $urandom_range(4, 1);
+      if ($urandom_range(9) == 0) ring_reset_left = $urandom_range(3, 1);
+    end
+    gen_mode = GEN_NONE;
+    random_ring_run = 1'b0;
+    mix_banks = 4'hf;
+    disp_width = 4;
+    set_l1(100, 1, 3);
+    while (ring_busy) @(posedge clk);
+  endtask
