@@ -1,0 +1,173 @@
+# Chimney-SB build
+
+SHELL := /bin/bash
+THREADS := 6
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+PARTITIONS := sb_bank sb_credit
+LEVELS := $(PARTITIONS) sb_top
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all ci ci-flow ci-signoff early signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+include tools/tools.mk
+-include model/model.mk
+
+# Kit views at the slow corner
+SS_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+
+# RTL of each level, from its design description
+design_json = $(if $(filter sb_top,$(1)),design.json,designs/$(1).json)
+rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; files = []; \
+  [files.append(f) for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p)) if f not in files]; \
+  print(" ".join(files))' $(call design_json,$(1)))
+
+# Partitions are blocks of the top, which synthesis times by their slow-corner views
+blocks_sb_top := $(PARTITIONS)
+block_views_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef $(foreach corner,ss tt ff,$(BUILD)/$(part)/$(part)_$(corner).lib))
+block_libs_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ss.lib)
+macro_libs_sb_bank = $(MACRO_LIB)
+
+# Record the content of a stage's inputs; the stamp is rewritten only when that content changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+# Flow scripts that each stage reads
+floorplan_scripts = flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/partition_grid.tcl \
+  flow/lib/top_grid.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+place_scripts = flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl
+cts_scripts = flow/lib/common.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+route_scripts = flow/lib/common.tcl flow/lib/route.tcl flow/$(1)/setup.tcl
+finish_scripts = flow/lib/common.tcl flow/lib/finish.tcl flow/$(1)/setup.tcl
+
+define level_rules
+RTL_$(1) := $$(call rtl_files,$(1))
+
+$(BUILD)/$(1)/synth.md5: $(block_views_$(1)) FORCE
+	$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $(block_libs_$(1)),$(THREADS) $(blocks_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
+	@echo "synthesizing $(1)"
+	$$(call run_synthesis,$(1),$$(RTL_$(1)),$(blocks_$(1)),$(macro_libs_$(1)) $(block_libs_$(1)))
+
+$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$(BUILD)/$(1)/synth.v $(block_views_$(1)) $(call floorplan_scripts,$(1)) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
+	@echo "floorplan of $(1)"
+	$$(call run_layout,$(1),floorplan.tcl)
+
+$(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(call place_scripts,$(1)) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.md5
+	@echo "placement of $(1)"
+	$$(call run_layout,$(1),place.tcl)
+
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.odb $(call cts_scripts,$(1)) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
+	@echo "clock tree of $(1)"
+	$$(call run_layout,$(1),cts.tcl)
+	$$(call run_layout,$(1),cts_repair.tcl)
+
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/cts.odb $(call route_scripts,$(1)) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5
+	@echo "routing of $(1)"
+	$$(call run_layout,$(1),route.tcl)
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/route.odb $(call finish_scripts,$(1)) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.md5
+	@echo "finishing $(1)"
+	$$(call run_layout,$(1),finish.tcl)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) check-$(1) early-$(1) equiv-$(1) picture-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+finish-$(1): $(BUILD)/$(1)/final.odb
+
+# Hold the placed level to its floorplan and scan targets
+check-$(1): $(BUILD)/$(1)/place.odb
+	$$(call run_layout_check,$(1),scripts/check_floorplan.tcl)
+
+# Draw the placed level
+picture-$(1): $(BUILD)/$(1)/place.odb
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "wrote $(BUILD)/$(1)/placed.png"
+
+# Prove the placed netlist equal to the RTL
+equiv-$(1): $(BUILD)/$(1)/place.odb
+	$$(call run_equivalence,$(1),$$(RTL_$(1)),$(BUILD)/$(1)/place_equiv.v)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top, one corner a session
+# The top starts on views of the placed partitions; make VIEW_STAGE=final takes them from the
+# finished layouts, as sign-off of the top needs.
+VIEW_STAGE ?= place
+
+define view_rules
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/lib/abstract.tcl
+	@echo "views of $(1) from its $(VIEW_STAGE) stage"
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part))))
+
+# Early sign-off of each placed level
+early: $(foreach level,$(LEVELS),early-$(level))
+
+$(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.odb
+	@echo "early sign-off of $* on $(BUILD)/$*/place.def"
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/$*/early -j $(THREADS) \
+	  > $(BUILD)/$*/early.log 2>&1; status=$$?; tail -12 $(BUILD)/$*/early.log; \
+	  test $$status -eq 0 && tail -1 $(BUILD)/$*/early.log | grep -q "SIGNOFF PARTIAL"
+
+# Synthesis and placement of the bank with its checks and equivalence
+ci-flow: place-sb_bank check-sb_bank equiv-sb_bank
+
+ci-signoff:
+	signoff run signoff/sb_top.toml --only lock,design,bench -j $(THREADS)
+
+ci: ci-signoff ci-flow early
+
+# Full sign-off of every level, partitions first
+signoff: $(foreach level,$(LEVELS),finish-$(level))
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

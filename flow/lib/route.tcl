@@ -1,0 +1,30 @@
+# Routing stage
+
+source flow/lib/common.tcl
+set corners {slow fast}
+set ::clock_tree_built 1
+open_stage cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Route globally
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global routes
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Route in detail, going on from the standing wires while violations remain
+for {set round 0} {$round < 3} {incr round} {
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+  if {[file size $build/route_drc.rpt] == 0} break
+}
+save_stage route

@@ -1,0 +1,101 @@
+# Bank clock tree
+
+# Build the tree
+# The SRAMs are sinks of the tree at first, and move to an earlier branch below.
+set block [ord::get_db_block]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 30 -apply_ndr none
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the SRAMs on an early branch of the tree
+# The branch is picked for an arrival about 50 ps ahead of the flops, and near the SRAM pins, so
+# that their 50 ps input hold is met by the earlier clock and not by hold buffers.
+set ::clock_tree_built 1
+set flop_arrival [mean_clock_arrival clk slow]
+# The four SRAM clock pins load 100 fF, so they get a buffer of their own near the stack, and the
+# branch feeding it is picked about one buffer delay earlier.
+set buffer_delay 25
+set aim [expr {$flop_arrival - 50 - $buffer_delay}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend srams $inst
+  }
+}
+lassign [[lindex $srams 0] getLocation] sram_x sram_y
+set sram_top [[[lindex $srams end] getBBox] yMax]
+
+# Buffer of the ungated tree, which the SRAMs' RTL clock is
+proc on_free_tree {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getBTerms] ne ""} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Pick a branch near the stack whose arrival is closest to an aim
+proc pick_branch {aim} {
+  global block sram_x sram_y sram_top
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![on_free_tree $inst]} continue
+    set arrival [lindex [get_property [get_pins [$inst getName]/Y] arrival_max_rise] 0]
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $sram_x) + abs($y - ($sram_y + $sram_top) / 2)}]]
+    set cost [expr {abs($arrival - $aim) + 0.5 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best [[$inst findITerm Y] getNet]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Drive the SRAM clock pins from their own buffer beside the stack
+set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] sram_clock_buffer]
+set sram_clock [odb::dbNet_create $block sram_clock]
+$sram_clock setSigType CLOCK
+[$sram_buffer findITerm Y] connect $sram_clock
+$sram_buffer setLocation [expr {$sram_x - round(4.0 * [$block getDbUnitsPerMicron])}] [expr {($sram_y + $sram_top) / 2}]
+$sram_buffer setPlacementStatus PLACED
+foreach inst $srams {
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $sram_clock
+  }
+}
+
+# Move the buffer's input until the SRAM pins arrive about 50 ps ahead of the flops
+# The buffer's own delay behind 100 fF is not known before it is timed, so the pick is corrected by it.
+set goal [expr {$flop_arrival - 50}]
+for {set try 0} {$try < 4} {incr try} {
+  set branch [pick_branch $aim]
+  set input [$sram_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $branch
+  estimate_parasitics -placement
+  set sram_arrival [lindex [get_property [get_pins [[lindex $srams 0] getName]/wclk] arrival_max_rise] 0]
+  puts [format "SRAM clocks on %s at %.1f ps, aim %.1f ps" [$branch getName] $sram_arrival $goal]
+  if {abs($sram_arrival - $goal) < 10} break
+  set aim [expr {$aim - ($sram_arrival - $goal)}]
+}
+global_connect
+set ::clock_tree_built 0
+puts [format "SRAM clocks at %.1f ps, flops at %.1f ps" $sram_arrival $flop_arrival]

@@ -1,0 +1,8 @@
+# Top clock tree
+
+# Build both trees
+# The partitions' clock pins are sinks whose timing views carry the latency of their own trees,
+# which the builder takes as insertion delay, so those pins are driven that much earlier.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 30 -apply_ndr none
+repair_clock_nets

@@ -1,0 +1,44 @@
+# Top settings
+
+set partitions {sb_bank sb_credit}
+foreach partition $partitions {
+  lappend macro_lefs build/$partition/$partition.lef
+  lappend macro_libraries build/$partition/${partition}_ss.lib
+}
+
+# Floorplan
+# Eight rows of the top's own lie between the partitions and the north and south edges, for
+# the port buffers. Banks stand 6.912 um apart and the credit manager 10.8 um above them, both
+# on the 0.432 um and 2.16 um steps that keep block pins on the top's tracks.
+set edge_rows 8
+set bank_gap 6.912
+set channel_height 10.8
+set ring_column_width 10.368
+set macro_keepout 0.5
+
+# The core keeps a third of the M7 tracks for its load-result buses: 20 of every 60 tracks
+# are blocked over the whole die.
+set reserved_pitch 3.84
+set reserved_width 1.28
+
+# Power grid
+set grid_script flow/lib/top_grid.tcl
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.55
+
+# Scan chains of the top's own logic: clock, chains and first scan_in bit
+# The ring clock's few flops get one chain, so that no chain mixes the clocks.
+set scan_chains {clk 7 40 ring_clk 1 47}
+
+# Repair after the clock tree, in ps
+# Hold keeps 10 ps in hand, because flat timing across the levels reads a block's hold a few ps worse.
+set setup_margin 10
+set hold_margin 10
+
+# Detailed routing passes
+set route_iterations 64

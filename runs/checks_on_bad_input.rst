@@ -1,0 +1,25 @@
+Checks on bad input
+===================
+
+Each check of the flow was run once on an input made bad on purpose, and failed.
+
+The flow checks read a copy of the bank's constraints with one port pattern misspelt and the
+output delay of ``parity_error`` and ``scan_out`` removed::
+
+   FLOW CHECK FAILED: constraint matches nothing: [WARNING STA-0366] port 'no_such_port*' not found.
+   FLOW CHECK FAILED: constraints leave paths untimed
+   Error: 3 flow checks failed
+
+The floorplan check read a copy of the placed bank with ``u_data_hi.u_macro`` mirrored and the
+pin of ``cmt_valid`` moved to the west edge::
+
+   FAIL macro u_data_hi.u_macro stands in MX, not R0
+   pin cmt_valid is on the west side, not north
+   FAIL 1 pins are on the wrong edge
+   floorplan check of sb_bank: 2 failures
+
+The equivalence check read the placed bank netlist with one ``AND2x2`` changed to ``OR2x2``::
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The unchanged inputs pass all three. The faulty copies were made by hand and are not kept.

@@ -1,0 +1,62 @@
+# Top sign-off
+include = "signoff/sb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sb_top/synth.v"
+def = "build/sb_top/final.def"
+gds = "build/sb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sb_top.sdc"]
+
+# The kit's model of this SRAM has other ports than its LEF
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "sb_bank"
+lef = "build/sb_bank/sb_bank.lef"
+gds = "build/sb_bank/final.gds"
+lib = { slow = "build/sb_bank/sb_bank_ss.lib", typical = "build/sb_bank/sb_bank_tt.lib", fast = "build/sb_bank/sb_bank_ff.lib" }
+
+[[macro]]
+name = "sb_credit"
+lef = "build/sb_credit/sb_credit.lef"
+gds = "build/sb_credit/final.gds"
+lib = { slow = "build/sb_credit/sb_credit_ss.lib", typical = "build/sb_credit/sb_credit_tt.lib", fast = "build/sb_credit/sb_credit_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and chains are stitched after global placement"
+
+# Register ring crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request"]
+to = ["u_registers.u_request_sync.stage1"]
+reason = "request of the ring's four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ack"]
+to = ["u_ring_node.u_ack_sync.stage1"]
+reason = "acknowledge of the ring's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_address", "u_ring_node.ring_write", "u_ring_node.ring_write_data"]
+reason = "held while the request is high, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_read_data"]
+reason = "held while the acknowledge is high, and read only after the synchronized acknowledge"
