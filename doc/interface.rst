@@ -386,6 +386,14 @@ Let ``rst_n`` be low in cycles r to s and high from cycle s+1.
        come from the logic, and reach their idle values (ready high, throttle
        all zero) by cycle s+3 at the latest.
 
+A reset of a single cycle (r = s) needs care at dispatch. The throttle of
+cycle r still comes from the logic, and the core's own reset has ended in cycle
+s+1, so the core may dispatch in cycle s+1 although ``rst_q`` is low in it. That
+dispatch is kept. The credit manager takes it into the state that it leaves
+reset with, so its credits are counted and the operation must commit like any
+other. After a longer reset the throttle of cycle s is all ones and nothing is
+dispatched in cycle s+1.
+
 Drains taken before the reset are never acknowledged. The L1 banks take the
 same reset and drop what they owe, and the testbench asserts that no
 acknowledge arrives for a drain made before the reset. The ring side is not
@@ -543,11 +551,18 @@ Cases where requests meet
    * - Case
      - Outcome
    * - Two stores to one granule committed in consecutive cycles, same epoch,
-       neither an atomic
+       neither an atomic, with no store to the same bank between them in
+       program order
      - The second joins the entry of the first, and they drain together. The
        one exception is when the first joined an older entry which is then
        selected for drain before the second is matched. The second then
        takes a new entry behind it.
+   * - The same two stores with a store to another granule of the same bank
+       between them (for example the second is on port 1 of a pair whose
+       port 0 is that other store)
+     - The second reaches the bank two cycles after the first, so it can meet
+       the selection of the first's entry. It then takes a new entry behind
+       it, as in the case of a store to a granule whose entry is selected.
    * - Two stores to one granule in one pair
      - Both go to the same bank, so port 0's is sent first and port 1's one
        cycle later, and ready is low in the next cycle. In one epoch they

@@ -106,7 +106,9 @@ at each clock edge. Registers that hold only data may go without reset.
 ``rst_q`` also gates the handshake outputs directly. While it is low,
 ``disp_throttle`` is all ones, and ``commit0_ready``, ``commit1_ready`` and
 every ``drainN_valid`` are low. No port therefore accepts a transfer while the
-logic behind it is in reset. Note that ``rst_q`` lags ``rst_n`` by one cycle,
+logic behind it is in reset. The one exception is dispatch after a reset of a
+single cycle, which the credit manager's dispatch stage takes even while
+``rst_q`` is low (see the Interface document). Note that ``rst_q`` lags ``rst_n`` by one cycle,
 so a transfer made in the first cycle in which ``rst_n`` is low is still
 completed at the pins. It is discarded with the rest of the state. The cycle
 numbers are given in the Interface document, section Resets at the ports.

@@ -68,18 +68,15 @@ module sb_credit_decode
   end
 
   // stage the dispatch
+  // Stage the pins in reset too. The throttle of a one-cycle reset comes from
+  // the logic, so the core may dispatch in the next cycle while rst_q is
+  // still low, and that dispatch belongs to the state after the reset. The
+  // core dispatches nothing in the earlier reset cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      staged_store <= '0;
-      opened_count <= '0;
-      fence_staged <= 1'b0;
-      fence_staged_count <= '0;
-    end else begin
-      staged_store <= is_store;
-      opened_count <= rows_total;
-      fence_staged <= |is_fence;
-      fence_staged_count <= {1'b0, fence_total};
-    end
+    staged_store <= is_store;
+    opened_count <= rows_total;
+    fence_staged <= |is_fence;
+    fence_staged_count <= {1'b0, fence_total};
   end
 
   always_ff @(posedge clk) begin

@@ -39,6 +39,10 @@ module sb_credit_pools
   logic [3:0] atomic_margin;
   logic [4:0] epoch_margin;
   logic [3:0] fence_kept;
+  logic [6:0] store_restart;
+  logic [3:0] fence_restart;
+  logic [3:0] atomic_restart;
+  logic [5:0] epoch_restart;
 
   // candidates, one for each count of this cycle's dispatches
   logic [SLOTS:0]   store_ok;
@@ -182,13 +186,32 @@ module sb_credit_pools
     end
   end
 
+  // select pool values after a reset
+  // A reset restarts the pools full less this cycle's dispatch, because the
+  // core can dispatch in the last cycle of rst_q low and the decode stage keeps
+  // that dispatch.
+  always_comb begin
+    store_restart = '0;
+    fence_restart = '0;
+    atomic_restart = '0;
+    epoch_restart = '0;
+    for (int count = 0; count <= SLOTS; count++) begin
+      store_restart = store_restart | (7'(STORE_CREDITS - count) & {7{store_count[count]}});
+      fence_restart = fence_restart | (4'(FENCE_CREDITS - count) & {4{fence_count[count]}});
+      atomic_restart = atomic_restart | (4'(ATOMIC_CREDITS - count) & {4{atomic_count[count]}});
+    end
+    for (int count = 0; count <= 2 * SLOTS; count++) begin
+      epoch_restart = epoch_restart | (6'(EPOCH_ROWS - 1 - count) & {6{row_count[count]}});
+    end
+  end
+
   // update pools and throttle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_free <= 7'(STORE_CREDITS);
-      fence_free <= 4'(FENCE_CREDITS);
-      atomic_free <= 4'(ATOMIC_CREDITS);
-      epoch_free <= 6'(EPOCH_ROWS - 1);
+      store_free <= store_restart;
+      fence_free <= fence_restart;
+      atomic_free <= atomic_restart;
+      epoch_free <= epoch_restart;
       fence_waiting <= '0;
       throttle <= '1;
     end else begin

@@ -490,7 +490,11 @@ package sb_ref_pkg;
       end
       if (chosen + 1 < members.size()) begin
         sb_op next = pending[port][members[chosen + 1]];
-        if (chosen == 0 && next.commit_cycle - head.commit_cycle <= 1) begin
+
+        // A store to the same bank between the two reaches the bank between
+        // them, so the second is matched two cycles after the first and may
+        // meet the selection of the first's entry.
+        if (chosen == 0 && members[1] == 1 && next.commit_cycle - head.commit_cycle <= 1) begin
           fail($sformatf("drain %0d addr %h: store committed in cycle %0d did not join the entry allocated by the store of cycle %0d",
                          port, addr, next.commit_cycle, head.commit_cycle));
         end

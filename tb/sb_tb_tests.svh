@@ -183,7 +183,42 @@
       void'(push_op(CLASS_STORE, (b + 2) % 4, 1'b0));
       wait_idle(300, "consecutive stores of a closed epoch, one dispatch a cycle");
     end
+
+    // The throttle of a one-cycle reset's only cycle still comes from the
+    // logic, so an operation may be dispatched in the next cycle while rst_q
+    // is low. Every later commit is tagged from the order window behind it.
+    phase("one granule in consecutive cycles after a dispatch right after a one-cycle core reset");
+    for (int b = 0; b < 4; b++) begin
+      int first_class [4] = '{CLASS_STORE, CLASS_RELEASE, CLASS_ATOMIC, CLASS_FENCE};
+      sb_op first;
+      core_reset_left = 1;
+      wait_cycles(1);
+      t0 = cycle;
+      first = push_op(first_class[b], (b + 2) % 4, 1'b0);
+      granule = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granule, 16'h00ff));
+      void'(push_store(CLASS_STORE, granule, 16'h0f00));
+      void'(push_store(CLASS_ATOMIC, granule, 16'hffff));
+      void'(push_op(CLASS_STORE, (b + 2) % 4, 1'b0));
+      wait_idle(300, "consecutive stores after a one-cycle core reset");
+      if (first.disp_cycle != t0) begin
+        bench_fail($sformatf("class %0d meant for the cycle after the reset was dispatched in cycle %0d, expected %0d",
+                             first_class[b], first.disp_cycle, t0));
+      end
+    end
     disp_width = 4;
+
+    phase("one granule in consecutive cycles with a store to the same bank between, epoch closed");
+    pair_pct = 100;
+    for (int b = 0; b < 4; b++) begin
+      void'(push_op(CLASS_STORE, (b + 1) % 4, 1'b0));
+      granule = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granule, 16'h00ff));
+      void'(push_op(CLASS_STORE, b, 1'b0));
+      void'(push_store(CLASS_STORE, granule, 16'h0f00));
+      void'(push_store(CLASS_ATOMIC, granule, 16'hffff));
+      wait_idle(300, "one granule around a same-bank pair");
+    end
 
     phase("one granule across a release, an atomic and a fence");
     pair_pct = 100;
