@@ -165,8 +165,9 @@ ci-signoff:
 
 ci: ci-signoff ci-flow early
 
-# Full sign-off of every level, partitions first
-signoff: $(foreach level,$(LEVELS),finish-$(level))
+# Full sign-off of every level, partitions first, with the top built on the finished partitions
+signoff: $(foreach part,$(PARTITIONS),finish-$(part))
+	$(MAKE) VIEW_STAGE=final finish-sb_top
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
 
 clean:

@@ -18,3 +18,24 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 17,sb_bank,place,117.2,0.0,-4.0,,,,chains stand upright and end at the north edge,top_scan_outputs.rst
 18,sb_credit,place,57.5,0.0,-4.0,,,,,top_scan_outputs.rst
 19,sb_top,place,63.7,0.0,-4.4,,,,,top_scan_outputs.rst
+20,sb_bank,route,,,,,1,,pins placed after the grid; SRAMs 0.032 um apart on M4,partition_routing.rst
+21,sb_bank,final,134.8,0.0,5.6,,0,3952,SRAM clock buffer; SRAMs 213 ps against flops 271 ps,partition_routing.rst
+22,sb_credit,final,86.0,0.0,11.6,,0,3999,,partition_routing.rst
+23,sb_top,cts,-53.0,-356.2,-153.1,,,,top flops balanced to the bank's 455 ps insertion delay,partition_routing.rst
+24,sb_top,route,,,,,4810,,top wires reached partition pins from M7 through blockages,partition_routing.rst
+25,sb_top,route,61.1,0.0,10.2,,125,,abstracts with own shapes; M1 to M6 blocked with a 1 um rim,partition_routing.rst
+26,sb_top,route,25.7,0.0,6.7,,113,,later partition netlists; three router calls,partition_routing.rst
+27,sb_bank,signoff slack+electrical,163.9,0.0,6.2,,,,electrical failed: SRAM clock slew 156 ps; 14 unbuffered ports,partition_signoff_timing.rst
+28,sb_bank,final,168.6,0.0,8.8,,0,,a buffer for each SRAM; ports buffered,partition_signoff_timing.rst
+29,sb_bank,signoff slack+electrical,197.0,0.0,3.9,,,,SIGNOFF PARTIAL: slack and electrical pass,partition_signoff_timing.rst
+30,sb_credit,final,93.6,0.0,9.8,,0,,ports buffered,partition_signoff_timing.rst
+31,sb_credit,signoff slack+electrical,95.3,0.0,9.0,,,,SIGNOFF PARTIAL: slack and electrical pass,partition_signoff_timing.rst
+32,sb_top,final,82.0,0.0,12.2,,7,,partition views from the finished layouts; hold buffers 16.6% of the top's own area,top_signoff_timing.rst
+33,sb_top,signoff slack+electrical,97.5,0.0,13.1,,,,slack passes on the partitions' views; 20 slew misses at SS,top_signoff_timing.rst
+34,sb_top,final,65.7,0.0,4.2,,8,,slew repair on global routes added,top_signoff_timing.rst
+35,sb_top,signoff slack+electrical,48.3,0.0,8.9,,,,slack passes; 88 slew misses at SS (worst 239 ps),top_signoff_timing.rst
+36,sb_bank,signoff slack+electrical,196.9,0.0,2.2,,,,pass with the slew repair on global routes,top_signoff_timing.rst
+37,sb_credit,signoff slack+electrical,94.2,0.0,9.4,,,,pass with the slew repair on global routes,top_signoff_timing.rst
+38,sb_bank,place,66.9,0.0,11.4,,,,40 entries; 64.80 x 105.84 um; utilization 55.4%; ports buffered,
+39,sb_credit,place,77.7,0.0,10.0,,,,155.52 x 43.20 um; utilization 58.0%,
+40,sb_top,place,40.0,0.0,19.7,,,,328.32 x 164.16 um; on the finished partitions' views,

@@ -13,6 +13,9 @@ foreach {clock chains first_port} $scan_chains {
   stitch_scan_chains $clock $chains $first_port
 }
 
+# Buffer every switching port, as sign-off asks
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # A quarter of the slew limit is kept in hand, so that the ECO's tighter limit needs little work.
 estimate_parasitics -placement

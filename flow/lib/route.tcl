@@ -13,6 +13,8 @@ global_route -congestion_iterations 50 -congestion_report_file $build/congestion
 estimate_parasitics -global_routing
 
 # Repair on global routes
+# Long routes between the partitions break the slew limit where placement's estimate saw none.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -14,8 +14,8 @@ estimate_parasitics -placement
 # that their 50 ps input hold is met by the earlier clock and not by hold buffers.
 set ::clock_tree_built 1
 set flop_arrival [mean_clock_arrival clk slow]
-# The four SRAM clock pins load 100 fF, so they get a buffer of their own near the stack, and the
-# branch feeding it is picked about one buffer delay earlier.
+# The SRAM clock pins load 25 fF each, so each SRAM gets a buffer of its own, and the branch
+# feeding them is picked about one buffer delay earlier.
 set buffer_delay 25
 set aim [expr {$flop_arrival - 50 - $buffer_delay}]
 set srams {}
@@ -65,19 +65,24 @@ proc pick_branch {aim} {
   return $best
 }
 
-# Drive the SRAM clock pins from their own buffer beside the stack
-set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] sram_clock_buffer]
-set sram_clock [odb::dbNet_create $block sram_clock]
-$sram_clock setSigType CLOCK
-[$sram_buffer findITerm Y] connect $sram_clock
-$sram_buffer setLocation [expr {$sram_x - round(4.0 * [$block getDbUnitsPerMicron])}] [expr {($sram_y + $sram_top) / 2}]
-$sram_buffer setPlacementStatus PLACED
+# Drive each SRAM's clock pins from a buffer of its own beside them
+# One buffer for both SRAMs left 156 ps of slew on 56 um of wire and 100 fF.
+set sram_buffers {}
 foreach inst $srams {
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set pin_box [[$inst findITerm wclk] getBBox]
+  $buffer setLocation [expr {[$pin_box xMin] - round(3.0 * [$block getDbUnitsPerMicron])}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
-    $iterm connect $sram_clock
+    $iterm connect $net
   }
+  lappend sram_buffers $buffer
 }
 
 # Move the buffer's input until the SRAM pins arrive about 50 ps ahead of the flops
@@ -85,11 +90,13 @@ foreach inst $srams {
 set goal [expr {$flop_arrival - 50}]
 for {set try 0} {$try < 4} {incr try} {
   set branch [pick_branch $aim]
-  set input [$sram_buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+  foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $branch
   }
-  $input connect $branch
   estimate_parasitics -placement
   set sram_arrival [lindex [get_property [get_pins [[lindex $srams 0] getName]/wclk] arrival_max_rise] 0]
   puts [format "SRAM clocks on %s at %.1f ps, aim %.1f ps" [$branch getName] $sram_arrival $goal]
