@@ -160,8 +160,20 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.odb
 # Synthesis and placement of the bank with its checks and equivalence
 ci-flow: place-sb_bank check-sb_bank equiv-sb_bank
 
+# Function checks of every level, side by side
+CI_CHECKS := lock,design,bench,mutants
+CI_JOBS := 4
+
 ci-signoff:
-	signoff run signoff/sb_top.toml --only lock,design,bench -j $(THREADS)
+	@mkdir -p $(BUILD)/ci
+	@pids=""; for level in $(LEVELS); do \
+	  echo "function checks of $$level: $(CI_CHECKS)"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/$$level \
+	    > $(BUILD)/ci/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/ci/$$level.log; done; \
+	exit $$status
 
 ci: ci-signoff ci-flow early
 
