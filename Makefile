@@ -22,6 +22,7 @@ all: $(foreach level,$(LEVELS),place-$(level))
 
 include tools/tools.mk
 -include model/model.mk
+include scripts/checks.mk
 
 # Kit views at the slow corner
 SS_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -117,11 +118,19 @@ finish-$(1): $(BUILD)/$(1)/final.odb
 check-$(1): $(BUILD)/$(1)/place.odb
 	$$(call run_layout_check,$(1),scripts/check_floorplan.tcl)
 
-# Draw the placed level
+# Draw the placed level, and the finished one for the README
 picture-$(1): $(BUILD)/$(1)/place.odb
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl \
-	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
-	@echo "wrote $(BUILD)/$(1)/placed.png"
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=place PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "wrote $(BUILD)/$(1)/place.png"
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "wrote $$@, $$$$(stat -c %s $$@) bytes"
+
+.PHONY: final-picture-$(1)
+final-picture-$(1): $(BUILD)/$(1)/final.png
 
 # Prove the placed netlist equal to the RTL
 equiv-$(1): $(BUILD)/$(1)/place.odb
@@ -178,9 +187,18 @@ ci-signoff:
 ci: ci-signoff ci-flow early
 
 # Full sign-off of every level, partitions first, with the top built on the finished partitions
+# Each level gets a whole run in build/signoff/LEVEL, where the top's check of its levels and the
+# project checks read it. Every level is run, and the target fails at the end if any run failed.
 signoff: $(foreach part,$(PARTITIONS),finish-$(part))
-	$(MAKE) VIEW_STAGE=final finish-sb_top
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || exit 1; done
+	$(MAKE) VIEW_STAGE=final finish-sb_top final-picture-sb_top
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || status=1; \
+	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$$level/signoff.log; \
+	done; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

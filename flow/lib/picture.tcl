@@ -1,7 +1,8 @@
-# Picture of a placed level
+# Picture of a level
 
 set block $::env(BLOCK)
 set build $::env(BUILD_DIR)
+set stage $::env(PICTURE_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_lefs {}
 set macro_libraries {}
@@ -14,10 +15,28 @@ foreach vt {R L SL} {
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build/place.def
+read_def $build/$stage.def
 
-# Draw cells, macros and pins without the grid's wires
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1200 $build/placed.png
+# Take the grid, the fill and the blockages out of the drawing
+# The reserved M7 stripes and the grid's straps cover the whole die and would hide the rest, and
+# the picture shows only one display option in batch mode.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width $::env(PICTURE_WIDTH) $build/$stage.png

@@ -1,0 +1,39 @@
+// Clock gate cells of the low Vt flavours
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
