@@ -28,9 +28,22 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read of the row written in the same cycle is undefined
+  // arm the check once both ports have been idle
+  logic armed;
+
+  initial armed = 1'b0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // a read of the row written in the same cycle is undefined
+  // The check waits for an idle cycle, because registers that start at random or all ones
+  // drive both ports before the reset has cleared them.
+  always_ff @(posedge rclk) begin
+    if (armed && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_64x64: read and write of row %0d in one cycle", raddr_in);
     end
