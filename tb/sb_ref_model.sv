@@ -140,6 +140,7 @@ package sb_ref_pkg;
     int ep_prefix_max[int];
     int next_step_epoch;
     int last_step;
+    bit last_lag;
     int prefix_max;
     bit prefix_by_close;
     fence_t fences[$];
@@ -245,6 +246,7 @@ package sb_ref_pkg;
       ep_new(0);
       next_step_epoch = 0;
       last_step = -1000;
+      last_lag = 0;
       prefix_max = -1000;
       prefix_by_close = 0;
       ep_prefix_max[0] = -1000;
@@ -310,12 +312,18 @@ package sb_ref_pkg;
       advance_steps();
     endfunction
 
+    // The closed bit of an epoch closed by a dispatch is registered once
+    // more than the model counts, so its step, and every step that follows
+    // it back to back, may come one cycle later.
     function void advance_steps();
       int step;
+      bit lag;
       while (ep_complete.exists(next_step_epoch) && ep_complete[next_step_epoch] >= 0) begin
         int e = next_step_epoch;
         step = (last_step + 1 > ep_complete[e]) ? last_step + 1 : ep_complete[e];
-        schedule(POOL_EPOCH, 1, ep_complete[e], step + 2);
+        lag = (step == ep_complete[e] && ep_by_close[e]) || (step == last_step + 1 && last_lag);
+        schedule(POOL_EPOCH, 1, ep_complete[e], step + 2 + lag);
+        last_lag = lag;
         if (ep_complete[e] > prefix_max) begin
           prefix_max = ep_complete[e];
           prefix_by_close = ep_by_close[e];

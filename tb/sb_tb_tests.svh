@@ -135,9 +135,107 @@
     wait_idle(1500, "closing operations in one cycle");
   endtask
 
+  // One run of stores into a single entry of each bank in banks. Two
+  // atomics go ahead of the run in each of these banks, and the first one
+  // stays unacknowledged, so no entry of the run's epoch can be selected and
+  // every store of the run merges.
+  // The last store writes kept_byte alone and gives every other byte the
+  // opposite parity of the entry's byte, so a merge that replaced the
+  // parity of a byte it does not write would set PARITY_STATUS.
+  task automatic long_runs(int banks[$], int length, int kept_byte);
+    logic [47:0] granule [$];
+    logic [127:0] merged [$];
+    int waited;
+
+    foreach (banks[i]) begin
+      ack_hold[banks[i]] = 1'b1;
+      void'(push_op(CLASS_ATOMIC, banks[i], 1'b0));
+      void'(push_op(CLASS_ATOMIC, banks[i], 1'b0));
+    end
+
+    // Dispatch the atomics alone, so the run's stores go four a cycle and the
+    // store pool's last credits are not stranded by the throttle's margin.
+    while (program_q.size() > 0) @(posedge clk);
+
+    // interleave the banks, so each one sees its run in consecutive commits
+    for (int n = 0; n < length; n++) begin
+      foreach (banks[i]) begin
+        sb_op op;
+        if (n == 0) begin
+          granule.push_back(fresh_addr(banks[i]));
+          op = push_store((i == 0) ? CLASS_RELEASE : CLASS_STORE, granule[i], 16'hffff);
+          merged.push_back('0);
+        end else if (n == length - 1) begin
+          op = push_store(CLASS_STORE, granule[i], 16'h0001 << kept_byte);
+          for (int j = 0; j < 16; j++) begin
+            if (^op.data[8*j +: 8] == ^merged[i][8*j +: 8]) op.data[8*j] = ~op.data[8*j];
+          end
+        end else begin
+          op = push_store(CLASS_STORE, granule[i], random_mask());
+        end
+        for (int j = 0; j < 16; j++) begin
+          if (op.mask[j]) merged[i][8*j +: 8] = op.data[8*j +: 8];
+        end
+      end
+    end
+
+    // let the last commit reach its entry, then release the older epoch
+    waited = 0;
+    while (program_q.size() > 0 || commit_q.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * length + 200) bench_fail($sformatf("run of %0d stores not committed in %0d cycles", length, waited));
+    end
+    wait_cycles(8);
+    foreach (banks[i]) ack_hold[banks[i]] = 1'b0;
+    wait_idle(400, "long run");
+    foreach (banks[i]) begin
+      sb_entry entry = model.last_entry[banks[i]];
+      if (entry == null || entry.stores.size() != length) begin
+        bench_fail($sformatf("bank %0d drained a run of %0d stores as %0d", banks[i], length,
+                             (entry == null) ? 0 : entry.stores.size()));
+      end
+    end
+  endtask
+
+  // Runs into every entry of every bank. Each round takes three entries of
+  // a bank, and one extra store per bank shifts the runs where three divides
+  // the entry count.
+  task automatic runs_into_every_entry(int length, bit paired, int kept_byte);
+    for (int round = 0; round < BANK_ENTRIES; round++) begin
+      if (BANK_ENTRIES % 3 == 0 && round > 0 && round % (BANK_ENTRIES / 3) == 0) begin
+        for (int b = 0; b < 4; b++) void'(push_op(CLASS_STORE, b, 1'b0));
+        void'(push_op(CLASS_FENCE, 0, 1'b0));
+        wait_idle(200, "entry shift");
+      end
+      if (paired) begin
+        long_runs('{0, 2}, length, kept_byte);
+        long_runs('{1, 3}, length, kept_byte);
+      end else begin
+        for (int b = 0; b < 4; b++) long_runs('{b}, length, kept_byte);
+      end
+    end
+  endtask
+
+  // A store reserve of 88 leaves exactly the eight usable credits that keep
+  // the store bit low, so a credit lost by any drain return shows at the
+  // throttle. No run before this injects parity, so the status must be clear.
+  task automatic check_after_runs();
+    ring_write(REG_STORE_RESERVE, 88);
+    wait_cycles(24);
+    ring_write(REG_STORE_RESERVE, 0);
+
+    // check the atomic pool the same way, at its ceiling reserve
+    ring_write(REG_ATOMIC_RESERVE, 4);
+    wait_cycles(24);
+    ring_write(REG_ATOMIC_RESERVE, 0);
+    ring_expect_read(REG_PARITY_STATUS, 0);
+  endtask
+
   // Coalescing, same-bank pairs, idle drain and watermark
   task automatic test_coalesce();
     logic [47:0] granule;
+    logic [47:0] granules [4];
     int t0;
     int drains;
     sb_entry entry;
@@ -296,6 +394,27 @@
       wait_idle(100, "low watermark");
     end
     ring_write(REG_DRAIN_WATERMARK, 8);
+
+    // On port 0 alone, each bank of a pair sees its stores two cycles apart,
+    // so they merge into the written entry and not into the allocation in flight.
+    phase("runs of 47 stores into every entry of every bank, two banks at a time, every other cycle");
+    pair_pct = 0;
+    max_inflight = 200;
+    runs_into_every_entry(47, 1'b1, 15);
+    check_after_runs();
+
+    phase("one granule again after each drain, through every entry of every bank");
+    ring_write(REG_DRAIN_WATERMARK, 1);
+    pair_pct = 100;
+    for (int b = 0; b < 4; b++) granules[b] = fresh_addr(b);
+    for (int round = 0; round <= BANK_ENTRIES; round++) begin
+      for (int b = 0; b < 4; b++) void'(push_store(CLASS_STORE, granules[b], random_mask()));
+      wait_idle(100, "granule after its drain");
+      for (int b = 0; b < 4; b++) begin
+        if (model.last_entry[b].stores.size() != 1) bench_fail($sformatf("bank %0d merged a store into a drained entry", b));
+      end
+    end
+    ring_write(REG_DRAIN_WATERMARK, 8);
   endtask
 
   // Credit pools, epoch rows, a full bank, acknowledge depth and reserves at their ceilings
@@ -343,6 +462,21 @@
     if (!throttle_prev[CLASS_RELEASE]) bench_fail("epoch rows used up but releases not throttled");
     set_l1(60, 1, 5);
     wait_idle(1500, "epoch rows");
+
+    // A few releases one a cycle set where the count of free rows falls,
+    // so that four releases a cycle pass every count near the atomic limit.
+    phase("epoch rows: four releases a cycle from each starting count, acknowledges held");
+    for (int start = 0; start < 4; start++) begin
+      for (int p = 0; p < 4; p++) ack_hold[p] = 1'b1;
+      disp_width = 1;
+      for (int i = 0; i < start; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+      while (program_q.size() > 0) @(posedge clk);
+      disp_width = 4;
+      for (int i = 0; i < 28; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++) ack_hold[p] = 1'b0;
+      wait_idle(800, "releases four a cycle");
+    end
 
     phase("full bank: 60 stores to bank 0 with its drain port held");
     set_l1(100, 1, 3);
@@ -396,6 +530,14 @@
     wait_cycles(200);
     ring_write(REG_STORE_RESERVE, 0);
     gen_mode = GEN_NONE;
+    wait_idle(600, "store reserve in mid-traffic");
+
+    phase("runs of 95 stores into every entry of every bank");
+    set_l1(100, 1, 3);
+    pair_pct = 100;
+    max_inflight = 200;
+    runs_into_every_entry(95, 1'b0, 0);
+    check_after_runs();
   endtask
 
   // Every register, pass-through flits, parity injection and status
@@ -482,12 +624,17 @@
     for (int b = 0; b < 4; b++) begin
       ring_write(REG_PARITY_INJECT, 1 << b);
       ring_expect_read(REG_PARITY_INJECT, 1 << b);
+
+      // Clear every status bit as the last ring access before the error, so
+      // the bit must be set by the error and stay set until the next write.
+      ring_write(REG_PARITY_STATUS, 8'h0f);
       void'(push_op(CLASS_STORE, b, 1'b0));
       void'(push_op(CLASS_STORE, (b + 1) % 4, 1'b0));
       void'(push_op(CLASS_FENCE, 0, 1'b0));
       wait_idle(200, "injected store");
       wait_cycles(10);
       ring_expect_read(REG_PARITY_INJECT, 0);
+      ring_expect_read(REG_PARITY_STATUS, 1 << b);
       ring_expect_read(REG_PARITY_STATUS, 1 << b);
       ring_write(REG_PARITY_STATUS, ~(1 << b));
       ring_expect_read(REG_PARITY_STATUS, 1 << b);
@@ -530,6 +677,35 @@
     ring_expect_read(REG_OLDEST_ROB_TAG, rob & 8'hff);
     commit_enable = 1'b1;
 
+    // Tags are random, commits come one or two at a time, and a fence and
+    // atomics in the dispatch groups move stores to other slots, so the
+    // register is read after every kind of step of the window.
+    phase("oldest ROB tag as the order window moves by one and by two");
+    for (int round = 0; round < 3; round++) begin
+      commit_enable = 1'b0;
+      disp_width = 4 - round;
+      for (int i = 0; i < 14; i++) begin
+        sb_op op = push_op((i == 5) ? CLASS_FENCE : (i % 6 == 3) ? CLASS_ATOMIC : CLASS_STORE, i % 4, 1'b0);
+        op.rob = 8'($urandom);
+      end
+      wait_cycles(12);
+      while (model.uncommitted.size() > 0 || program_q.size() > 0) begin
+        ring_read(REG_OLDEST_ROB_TAG, value);
+        pair_pct = $urandom_range(1) * 100;
+
+        // align to the core clock, so the core model sees the enable once
+        wait_cycles(1);
+        commit_enable = 1'b1;
+        wait_cycles(1);
+        commit_enable = 1'b0;
+        wait_cycles(8);
+      end
+    end
+    commit_enable = 1'b1;
+    disp_width = 4;
+    pair_pct = 100;
+    wait_idle(400, "tags along the window");
+
     phase("register reads during traffic");
     gen_mode = GEN_MIXED;
     for (int i = 0; i < 8; i++) begin
@@ -542,6 +718,8 @@
   // Each reset alone in mid-traffic, and accesses right after it
   task automatic test_resets();
     int value;
+    int drains;
+    logic [47:0] granules [4];
     int offsets [5] = '{0, 5, 11, 19, 31};
 
     phase("core reset in mid-traffic with acknowledges owed");
@@ -652,6 +830,66 @@
       ring_expect_read(REG_DRAIN_WATERMARK, 8);
     join
     gen_mode = GEN_NONE;
+    wait_idle(1000, "ring request after a core reset");
+
+    // Each round leaves eight epochs committed with acknowledges held and
+    // eight more dispatched and not committed, at a quarter turn of the
+    // epoch numbers from the last round. Traffic after the reset then passes
+    // every row, and a row that kept a count would never complete.
+    phase("core reset with sixteen live epochs, then traffic through every row");
+    for (int offset = 0; offset < 32; offset += 8) begin
+      core_reset_left = 2;
+      wait_cycles(4);
+      for (int i = 0; i < offset; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+      wait_idle(600, "epochs moved on before the reset");
+      for (int p = 0; p < 4; p++) ack_hold[p] = 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        for (int b = 0; b < 4; b++) void'(push_op((b == 0) ? CLASS_RELEASE : CLASS_STORE, (b + e) % 4, 1'b0));
+      end
+      while (program_q.size() > 0 || commit_q.size() > 0) @(posedge clk);
+      commit_enable = 1'b0;
+      for (int i = 0; i < 8; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+      wait_cycles(20);
+      core_reset_left = 2;
+      wait_cycles(4);
+      for (int p = 0; p < 4; p++) ack_hold[p] = 1'b0;
+      commit_enable = 1'b1;
+      for (int i = 0; i < 40; i++) void'(push_op(CLASS_RELEASE, i % 4, 1'b0));
+      wait_idle(1500, "epochs after a reset with sixteen live");
+    end
+
+    // The first store of each bank after a reset takes its first entry,
+    // and the store after the next reset must not find that entry again.
+    phase("the same granules before and after a core reset, first entries held");
+    core_reset_left = 2;
+    wait_cycles(4);
+    drains = drain_total;
+    for (int b = 0; b < 4; b++) begin
+      granules[b] = fresh_addr(b);
+      void'(push_store(CLASS_STORE, granules[b], 16'h00ff));
+    end
+    while (program_q.size() > 0 || commit_q.size() > 0) @(posedge clk);
+    wait_cycles(8);
+    if (drain_total != drains) bench_fail("a store drained before the second reset");
+    core_reset_left = 2;
+    wait_cycles(4);
+    for (int b = 0; b < 4; b++) void'(push_store(CLASS_STORE, granules[b], 16'hff00));
+    wait_idle(200, "granules after a core reset");
+
+    // The L1 bank is ready only in the cycle after the first reset cycle,
+    // when the drain output is already gated, so the error is never taken.
+    phase("one-cycle core reset while a drain with a parity error waits");
+    ring_write(REG_PARITY_INJECT, 4'b0010);
+    l1_ready_pct[1] = 0;
+    void'(push_op(CLASS_STORE, 1, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    while (drain_cur[1] == null) @(posedge clk);
+    wait_cycles(4);
+    core_reset_left = 1;
+    wait_cycles(1);
+    l1_ready_pct[1] = 100;
+    wait_cycles(20);
+    ring_expect_read(REG_PARITY_STATUS, 0);
   endtask
 
   // Random classes, ready, latency, ring accesses and resets

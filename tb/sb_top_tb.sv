@@ -139,6 +139,7 @@ module sb_top_tb;
   int ack_max [4] = '{default: 3};
   bit l1_ready_now [4] = '{default: 1'b0};
   int quiet_from [4] = '{default: 0};
+  bit ack_hold [4] = '{default: 1'b0};
 
   // statistics
   int commit_count = 0;
@@ -353,19 +354,26 @@ module sb_top_tb;
         present[1] = 1'b1;
       end
     end
+    // Dereference commit_q only under an if, because a coverage build may
+    // evaluate both arms of a wide conditional and meet a null handle.
     for (int n = 0; n < 2; n++) begin
       commit_valid[n] = present[n];
-      commit_addr[n] = present[n] ? commit_q[n].addr : '0;
-      commit_data[n] = present[n] ? commit_q[n].data : '0;
-      commit_mask[n] = present[n] ? commit_q[n].mask : '0;
-      if (present[n] && commit_q[n].disp_cycle > cycle - 4) bench_fail("core model commits within 4 cycles of dispatch");
+      commit_addr[n] = '0;
+      commit_data[n] = '0;
+      commit_mask[n] = '0;
+      if (present[n]) begin
+        commit_addr[n] = commit_q[n].addr;
+        commit_data[n] = commit_q[n].data;
+        commit_mask[n] = commit_q[n].mask;
+        if (commit_q[n].disp_cycle > cycle - 4) bench_fail("core model commits within 4 cycles of dispatch");
+      end
     end
     if (present[1] && !present[0]) bench_fail("core model presents port 1 without port 0");
 
     // L1 banks: ready and acknowledges in drain order
     for (int p = 0; p < 4; p++) begin
       l1_ready_now[p] = (l1_ready_pct[p] >= 100) ? 1'b1 : ($urandom_range(99) < l1_ready_pct[p]);
-      ack_now[p] = rst_now && owed[p].size() > 0 && owed_due[p][0] <= cycle;
+      ack_now[p] = rst_now && !ack_hold[p] && owed[p].size() > 0 && owed_due[p][0] <= cycle;
       if (ack_now[p] && owed[p].size() == 0) bench_fail($sformatf("L1 bank %0d acknowledges with nothing owed", p));
       drain_ready[p] = l1_ready_now[p];
       drain_ack[p] = ack_now[p];
@@ -401,8 +409,9 @@ module sb_top_tb;
       if (present[0] && ready) begin
         if (watch_commit < 0 && commit_q[0].addr == watch_addr) watch_commit = cycle;
         if (trace_from >= 0 && cycle >= trace_from) begin
-          $display("[%0d] commit %h mask %h class %0d%s", cycle, commit_q[0].addr, commit_q[0].mask, commit_q[0].cls,
-                   present[1] ? $sformatf(", %h mask %h class %0d", commit_q[1].addr, commit_q[1].mask, commit_q[1].cls) : "");
+          string second = "";
+          if (present[1]) second = $sformatf(", %h mask %h class %0d", commit_q[1].addr, commit_q[1].mask, commit_q[1].cls);
+          $display("[%0d] commit %h mask %h class %0d%s", cycle, commit_q[0].addr, commit_q[0].mask, commit_q[0].cls, second);
         end
         model.commit(commit_q[0], cycle);
         commit_count++;
