@@ -5,6 +5,9 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# Settings and steps of the layout tool beyond OpenROAD's, read by every layout stage
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Synthesis of one level
 # $(1) level, $(2) RTL files, $(3) partitions kept as blocks, $(4) macro Liberty
 define run_synthesis
@@ -20,7 +23,7 @@ endef
 # $(1) level, $(2) stage script under flow/lib, $(3) further settings
 define run_layout
 	mkdir -p $(BUILD)/$(1)
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(3) \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
 	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/$(1)/$(basename $(2)).log flow/lib/$(2) \
 	  > /dev/null 2>&1 || { tail -40 $(BUILD)/$(1)/$(basename $(2)).log; exit 1; }
 endef
