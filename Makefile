@@ -56,8 +56,8 @@ endef
 floorplan_scripts = flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/partition_grid.tcl \
   flow/lib/top_grid.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 place_scripts = flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl
-cts_scripts = flow/lib/common.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
-route_scripts = flow/lib/common.tcl flow/lib/route.tcl flow/$(1)/setup.tcl
+cts_scripts = flow/lib/common.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(LAYOUT_HOOKS)
+route_scripts = flow/lib/common.tcl flow/lib/route.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOKS)
 finish_scripts = flow/lib/common.tcl flow/lib/finish.tcl flow/$(1)/setup.tcl
 
 define level_rules
@@ -145,7 +145,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 VIEW_STAGE ?= place
 
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/lib/abstract.tcl
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/lib/abstract.tcl $(LAYOUT_HOOKS)
 	@echo "views of $(1) from its $(VIEW_STAGE) stage"
 	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
 	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
@@ -170,7 +170,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.odb
 ci-flow: place-sb_bank check-sb_bank equiv-sb_bank
 
 # Function checks of every level, side by side
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS := 4
 
 ci-signoff:

@@ -39,3 +39,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 38,sb_bank,place,66.9,0.0,11.4,,,,40 entries; 64.80 x 105.84 um; utilization 55.4%; ports buffered,
 39,sb_credit,place,77.7,0.0,10.0,,,,155.52 x 43.20 um; utilization 58.0%,
 40,sb_top,place,40.0,0.0,19.7,,,,328.32 x 164.16 um; on the finished partitions' views,
+41,sb_bank,signoff full,196.9,0.0,2.2,,,,stopped by hand after 14 minutes with 19 checks passed; hold 2.2 ps on cmt_addr to match_addr,first_full_signoff.rst
+42,sb_credit,signoff full,,,,,,,bench; coverage; gatesim; power and ir stopped on the missing SRAM model; stopped by hand,first_full_signoff.rst
+43,sb_top,final,49.2,0.0,10.1,,0,,hold repair of missed ends only; repair on extracted routes; abstracts with true edge shapes; 1291 hold buffers (112.1 um2),top_hold_slew_routing.rst
+44,sb_bank,final,157.8,0.0,15.0,,0,,hold margin 15 ps; SRAM clocks 49 to 51 ps ahead; 1869 hold buffers (144.7 um2),bank_hold_and_sram_clock.rst
+45,sb_bank,signoff full,162.0,0.0,14.2,,0,3549,SIGNOFF FAIL: coverage; gatesim; record. Layout; timing and decks pass; IR 0.65%; 14.98 mW,first_full_signoff.rst
+46,sb_credit,signoff full,94.2,0.0,9.4,,0,3916,SIGNOFF FAIL: coverage; gatesim; record. Layout; timing and decks pass; IR 0.16%; 3.22 mW,first_full_signoff.rst
+47,sb_top,route,,,,,,,global routing failed (GRT-0116) with a soft blockage over the channel under the credit manager,top_hold_slew_routing.rst

@@ -205,6 +205,33 @@ if {$block eq "sb_top"} {
   if {[llength $steps] > 1} {
     fail "M7 reservations do not stand at one pitch"
   }
+
+  # Check that only repeaters stand in the channel under the credit manager
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "sb_credit"} {
+      set credit_box [$macro getBBox]
+    }
+  }
+  set channel_bottom [$die yMin]
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "sb_bank" && [[$macro getBBox] yMax] <= [$credit_box yMin]} {
+      set channel_bottom [expr {max($channel_bottom, [[$macro getBBox] yMax])}]
+    }
+  }
+  set intruders {}
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > [$credit_box xMin] && [$cell xMin] < [$credit_box xMax] &&
+        [$cell yMax] > $channel_bottom && [$cell yMin] < [$credit_box yMin]} {
+      lappend intruders [$inst getName]
+    }
+  }
+  puts "[llength $intruders] cells other than repeaters in the channel under the credit manager"
+  if {[llength $intruders] > 0} {
+    fail "[llength $intruders] cells other than repeaters stand in the channel under the credit manager, such as [lindex $intruders 0]"
+  }
 }
 
 # Next SI pin or scan output on a net, through the buffers and inverters of repair

@@ -7,6 +7,11 @@ synth = "build/sb_credit/synth.v"
 def = "build/sb_credit/final.def"
 gds = "build/sb_credit/final.gds"
 
+# The bench builds the whole top, so the SRAM needs its model here too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sb_credit.sdc"]
@@ -71,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and chains are stitched after global placement"
+
+# The credit manager's own directed bench, which drives its pools to their limits from its ports
+[[extra_bench]]
+top = "sb_credit_tb"
+files = ["tb/unit/sb_credit_tb.sv"]
+plusargs = ["+unit=credit"]

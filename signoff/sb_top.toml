@@ -7,6 +7,10 @@ synth = "build/sb_top/synth.v"
 def = "build/sb_top/final.def"
 gds = "build/sb_top/final.gds"
 
+# Whole sign-off runs of the partitions, which the check of the levels reads
+[vars]
+partition_runs = "build/signoff"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sb_top.sdc"]
@@ -25,12 +29,14 @@ name = "sb_bank"
 lef = "build/sb_bank/sb_bank.lef"
 gds = "build/sb_bank/final.gds"
 lib = { slow = "build/sb_bank/sb_bank_ss.lib", typical = "build/sb_bank/sb_bank_tt.lib", fast = "build/sb_bank/sb_bank_ff.lib" }
+report = "$partition_runs/sb_bank/report.json"
 
 [[macro]]
 name = "sb_credit"
 lef = "build/sb_credit/sb_credit.lef"
 gds = "build/sb_credit/final.gds"
 lib = { slow = "build/sb_credit/sb_credit_ss.lib", typical = "build/sb_credit/sb_credit_tt.lib", fast = "build/sb_credit/sb_credit_ff.lib" }
+report = "$partition_runs/sb_credit/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -24,7 +24,9 @@ if {$stage eq "final"} {
 
 # Write the abstract with the slow view, and the timing model of this corner
 set suffix [dict get {slow ss typical tt fast ff} $corners]
+# Shapes are not grown, so that each pin's neighbours keep their true outline where the top
+# reaches the pins. Grown and merged, they closed over the pins and broke M5 spacing at the top.
 if {$corners eq "slow"} {
-  write_abstract_lef $build/$block.lef
+  write_abstract_lef -bloat_factor 0 {*}$abstract_options $build/$block.lef
 }
 write_timing_model -library_name ${block}_$suffix -cell_name $block $build/${block}_$suffix.lib

@@ -5,6 +5,14 @@ set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
+# Settings and steps of the layout tool beyond OpenROAD's, where the tool layer gives them
+set hold_repair_options {}
+set abstract_options {}
+proc repair_on_routes {} {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Libraries of each corner, three Vt flavours
 # Placement times the slow corner alone; the stages from the clock tree on add the fast one for hold.
 set corners {slow}

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

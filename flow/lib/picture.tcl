@@ -6,6 +6,7 @@ set stage $::env(PICTURE_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_lefs {}
 set macro_libraries {}
+set dont_use_cells {}
 source flow/$block/setup.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 # Long routes between the partitions break the slew limit where placement's estimate saw none.
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt
@@ -29,4 +29,11 @@ for {set round 0} {$round < 3} {incr round} {
     -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
   if {[file size $build/route_drc.rpt] == 0} break
 }
+
+# Repair slew, setup and hold on the extracted routes, and route the changes
+# Routed wires between the partitions run longer than their global routes, and the router's
+# detours round violations come after the last repair on estimates.
+repair_on_routes
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
 save_stage route

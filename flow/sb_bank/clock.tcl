@@ -85,23 +85,62 @@ foreach inst $srams {
   lappend sram_buffers $buffer
 }
 
-# Move the buffer's input until the SRAM pins arrive about 50 ps ahead of the flops
-# The buffer's own delay behind 100 fF is not known before it is timed, so the pick is corrected by it.
+# Hang the SRAM buffers on a branch, directly or behind a delay buffer
+# Branch arrivals come in steps of about 30 ps, and a pick alone left the SRAMs 65 ps ahead, so a
+# buffer of a chosen size ahead of the SRAM buffers takes up the rest. The SRAM buffers keep their
+# size, so that the edge at the SRAM pins stays as sharp.
 set goal [expr {$flop_arrival - 50}]
-for {set try 0} {$try < 4} {incr try} {
-  set branch [pick_branch $aim]
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] sram_clock_delay]
+set delayed [odb::dbNet_create $block sram_clock_delayed]
+$delayed setSigType CLOCK
+[$delay findITerm Y] connect $delayed
+lassign [[lindex $sram_buffers 0] getLocation] x y
+$delay setLocation [expr {$x - round(2.0 * [$block getDbUnitsPerMicron])}] $y
+$delay setPlacementStatus PLACED
+
+proc hang_srams {branch size} {
+  global delay delayed sram_buffers srams
+  set source $branch
+  if {[[$delay findITerm A] getNet] ne "NULL"} {
+    [$delay findITerm A] disconnect
+  }
+  if {$size ne "none"} {
+    $delay swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+    [$delay findITerm A] connect $branch
+    set source $delayed
+  }
   foreach buffer $sram_buffers {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect $branch
+    $input connect $source
   }
   estimate_parasitics -placement
-  set sram_arrival [lindex [get_property [get_pins [[lindex $srams 0] getName]/wclk] arrival_max_rise] 0]
-  puts [format "SRAM clocks on %s at %.1f ps, aim %.1f ps" [$branch getName] $sram_arrival $goal]
-  if {abs($sram_arrival - $goal) < 10} break
-  set aim [expr {$aim - ($sram_arrival - $goal)}]
+  return [lindex [get_property [get_pins [[lindex $srams 0] getName]/wclk] arrival_max_rise] 0]
+}
+
+# Correct each pick by the arrival that it gave, since the buffers' delay is known only once timed
+set best_error ""
+foreach size {none BUFx12f BUFx6f BUFx4 BUFx2} {
+  set aim [expr {$goal - $buffer_delay}]
+  for {set try 0} {$try < 3} {incr try} {
+    set branch [pick_branch $aim]
+    set arrival [hang_srams $branch $size]
+    puts [format "SRAM clocks on %s behind %s at %.1f ps, aim %.1f ps" [$branch getName] $size $arrival $goal]
+    if {$best_error eq "" || abs($arrival - $goal) < $best_error} {
+      set best_error [expr {abs($arrival - $goal)}]
+      set best [list $branch $size]
+    }
+    if {abs($arrival - $goal) < 5} break
+    set aim [expr {$aim - ($arrival - $goal)}]
+  }
+}
+set sram_arrival [hang_srams {*}$best]
+if {[lindex $best 1] eq "none"} {
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+  estimate_parasitics -placement
 }
 global_connect
 set ::clock_tree_built 0

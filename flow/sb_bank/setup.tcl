@@ -29,9 +29,10 @@ set place_density 0.62
 set scan_chains {clk 8 0}
 
 # Repair after the clock tree, in ps
-# Hold keeps 10 ps in hand, because flat timing across the levels reads a block's hold a few ps worse.
+# Hold keeps 15 ps in hand, because flat timing across the levels reads a block's hold a few ps
+# worse, and 10 ps left the commit input registers 2 ps clear at sign-off.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Detailed routing passes
 set route_iterations 64

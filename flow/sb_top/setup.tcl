@@ -35,6 +35,13 @@ set place_density 0.55
 # The ring clock's few flops get one chain, so that no chain mixes the clocks.
 set scan_chains {clk 7 40 ring_clk 1 47}
 
+# Cells
+# The top frees the kit's hold cells (HB1xp67 to HB4xp67), which give hold repair about twice the
+# delay of a buffer for its area. Each commit input register needs about 30 ps at the fast corner,
+# because its port budget counts from the mean clock arrival and derates widen that by 5% each way.
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
+lappend dont_use_cells {[A-GI-Z]*xp*_ASAP7*} {H[AC-Z0-9]*xp*_ASAP7*}
+
 # Repair after the clock tree, in ps
 # Hold keeps 10 ps in hand, because flat timing across the levels reads a block's hold a few ps worse.
 set setup_margin 10
