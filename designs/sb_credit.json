@@ -24,7 +24,6 @@
     "files": [
       "rtl/sb_sync.sv",
       "rtl/sb_data_ram.sv",
-      "rtl/macros/fakeregfile_64x64.sv",
       "rtl/sb_bank*.sv",
       "rtl/sb_top*.sv",
       "tb/sb_ref_model.sv",
