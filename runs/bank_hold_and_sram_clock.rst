@@ -28,7 +28,7 @@ buffers keep their size, so the edge at the SRAM pins is as sharp as before.
      - After
    * - Hold at the fast corner, sign-off
      - +2.2 ps
-     - see the full run in ``first_full_signoff.rst``
+     - +14.2 ps (``first_full_signoff.rst``)
    * - Hold at the end of routing, flow's extraction
      - +8.8 ps
      - +15.0 ps
@@ -40,7 +40,9 @@ buffers keep their size, so the edge at the SRAM pins is as sharp as before.
      - 51.3 and 48.8 ps
    * - Hold buffers
      - 1,155
-     - 1,869 (144.7 um2)
+     - 1,869 (144.7 um2, 4.1% of the cell area)
 
 The SRAM arrivals were measured on the finished layout with the flow's extraction at the slow
-corner. Paths into the SRAMs rest on its typical-only view and are estimates.
+corner. Paths into the SRAMs rest on their typical-only view and are estimates. The edge at the
+SRAM clock buffers' outputs is 77.3 ps at SS by sign-off, inside the 80 ps limit but over the
+65 ps that the ECO will ask for.

@@ -1,8 +1,10 @@
-First full sign-off of the partitions
-=====================================
+First full sign-off of every level
+==================================
 
 Every check of sign-off was run on each partition with
-``signoff run signoff/LEVEL.toml --out build/signoff-full/LEVEL -j 3``.
+``signoff run signoff/LEVEL.toml --out build/signoff-full/LEVEL -j 3``, and then on the top, built on
+the partitions' finished views (``make VIEW_STAGE=final finish-sb_top``), with
+``signoff run signoff/sb_top.toml -D partition_runs=build/signoff-full --out build/signoff-full/sb_top -j 6``.
 
 The first runs were stopped by hand after about 14 minutes, before the decks, power and the
 mutants had reported. By then the bank had passed 19 checks, with hold at +2.2 ps on its commit
@@ -32,7 +34,9 @@ timing and deck check. Both fail only on checks that run the bench, and on the r
 The bench and its tests were being changed while these runs went on, and the bench check itself
 passed in the same runs. The failures from an all-ones start come from the SRAM model's check of
 a read and a write of one row in the same cycle, which fires while the bank is still in reset. These
-are left to the bench and the RTL. The record is written once a whole run passes.
+are left to the bench and the RTL. The top's own run, started about 50 minutes later,
+passed its bench, coverage and gate-level runs, so those checks at the partitions are to be run
+again. The record is written once a whole run passes.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +71,30 @@ are left to the bench and the RTL. The record is written once a whole run passes
 
 Paths through the SRAMs rest on their typical-only view, so those figures are estimates. The runs' folders are
 ``build/signoff-full/sb_bank`` and ``build/signoff-full/sb_credit``.
+
+The top
+-------
+
+The top was read on the layout of ``top_hold_slew_routing.rst`` with the hold cells freed. Its
+timing, electrical rules, clocks, constraints, power, bench, coverage, gate-level runs, grid and
+LVS pass: setup +58.3 ps at SS and +303.2 ps at FF, hold +24.6 ps at SS and +9.4 ps at FF in the
+functional mode, setup +1,004 ps in scan shift, and the worst slew 68.9 ps at SS. The top is timed
+on the partitions' timing views, not flat. Two checks failed::
+
+   FAIL  structure  fail constant_output: 8 constant outputs not listed under [[allow]]
+                    what = "constant_output": drain0_addr[0], drain0_addr[1], drain1_addr[0] ...
+   FAIL  ir         fail drop/VDD: 41.218 % (at most 1.5), 289 mV at u_bank1 (130.987, 54.639)
+                    fail drop/VSS: 46.97 % (at most 1.5), 329 mV at u_bank2 (202.906, 54.61)
+
+The two interleave bits of each drain address are the bank's number, tied in the south strip as
+the plan has it. They are now listed under ``[[allow]]`` with that reason, and the structure check
+passes (``--only structure``, 7 of 7 items).
+
+The drop comes from where the supply enters. The top's grid had no supply pins of its own above
+M6, so sign-off fed it only at the M6 strap ends on the east and west die edges, and every
+partition's current crossed up to 160 um of M6 to reach it. The top's M7 straps are now its supply
+pins, fed by the core's grid above, as each partition's M6 straps are its own. The floorplan stage
+then gives 30 M7 pins on VDD and 31 on VSS. A top rebuilt with them was not read by sign-off in
+this session. The top's DRC over 113 windows, its mutants and the check of its levels were still
+running when this was written, and the check of the levels will fail while the partitions' own
+runs fail.

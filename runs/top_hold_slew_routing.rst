@@ -77,27 +77,51 @@ needs the channels between the banks blocked as well, which was not tried.
 Results
 -------
 
+The first column is the top as it stood, the second the first rebuild with the hold repair of
+missed ends, the repair on extracted routes and the true-shape abstracts, and the third the
+rebuild that also frees the hold cells, on the bank rebuilt in ``bank_hold_and_sram_clock.rst``.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before
-     - Repaired hold and slew, true-shape abstracts
+     - Repairs and abstracts
+     - Hold cells freed
    * - Router violations
      - 8
+     - 0
      - 0
    * - Pins over 80 ps at SS, flow's extraction
      - 87
      - 0
+     - 0
    * - Setup WNS, flow's extraction (ps)
      - +65.7
      - +49.2
+     - +15.3
    * - Hold WNS, flow's extraction (ps)
      - +4.2
      - +10.1
-   * - Hold buffers
+     - +10.2
+   * - Hold buffers (``hold<N>``)
      - 2,284 (192.6 um2)
      - 1,291 (112.1 um2)
+     - 574 (43.4 um2, 3.3% of 1,315 um2)
+
+The first rebuild was also read by sign-off (``--only electrical,clocks,slack``): slack and clocks
+passed, and one pin of the clock tree was over the slew limit::
+
+   fail slew/func/SS: 1 pins over; worst clkbuf_leaf_7__01438_/A 0.08283 ns (at most 0.08)
+   figures: period_ns=1.25 setup_slack_ns=0.068264 hold_slack_ns=0.011354
+
+Freed for the whole top, the hold cells were also taken by the other repairs: 434 of them stand
+as port buffers and repeaters (25.4 um2), and one of them sat on the path from bank 0's scan output
+to its port, which was 17.4 ps short on the global routes before the repair on extracted routes
+recovered it. Counting those too, the hold cells and buffers are 5.2% of the top's cell area.
+Freeing them for hold repair alone is the better setting, and was not yet built.
 
 The figures are the flow's own, on the partitions' timing views, and are estimates until sign-off
-reads them.
+reads them. The picture ``doc/images/sb_top_layout.png`` is generated: ``make final-picture-sb_top``
+draws ``build/sb_top/final.png`` from the finished top with ``flow/lib/picture.tcl``, and it was
+copied from there.

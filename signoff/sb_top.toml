@@ -44,6 +44,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, and chains are stitched after global placement"
 
+# Each drain port's interleave bits are its bank's number, tied in the top's south strip
+[[allow]]
+what = "constant_output"
+names = ["drain0_addr[0]", "drain0_addr[1]", "drain1_addr[0]", "drain1_addr[1]",
+         "drain2_addr[0]", "drain2_addr[1]", "drain3_addr[0]", "drain3_addr[1]"]
+reason = "bank = granule address bits [1:0], so these two bits of each drain address are constant"
+
 # Register ring crossing
 [[crossing]]
 scheme = "synchroniser"

@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the M7 mesh
-# M7 straps sit in the free two thirds of every third reserved period.
-define_pdn_grid -name core -voltage_domains CORE
+# M7 straps sit in the free two thirds of every third reserved period. They are the top's supply
+# pins, which the core's grid above feeds, so that no strap carries a partition's current to the die edge.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
