@@ -154,8 +154,9 @@ The interface decisions taken after the plan were reviewed in the same way.
        than the eight needed to cover the cycle in flight and the next, so
        that class is held for ever.
      - high
-     - A pool covers the cycle in flight only when its throttle bit was low,
-       and reserves are capped at 92 stores, 4 fences and 4 atomics.
+     - A pool covers the cycle in flight only for the classes whose throttle
+       bits were low, by the most that four slots of them can take, and
+       reserves are capped at 92 stores, 4 fences and 4 atomics.
      - +test=limits (reserves at their ceilings, fences and atomics still
        dispatch)
    * - 5
@@ -165,3 +166,16 @@ The interface decisions taken after the plan were reviewed in the same way.
      - One request is outstanding on the whole ring, and writes are answered
        too.
      - +test=ring
+
+Where the covering runs stand
+=============================
+
+Every testbench run named above passes on the RTL, the synthesized netlist
+and the finished layout of the top, and runs in CI at every landing. The
+assertions of the fence release bound, of no acknowledge arriving unowed and
+of no transfer during reset are checked in every run. Both Murphi models pass
+(see Model checking). The credit manager's dispatch pins reach its throttle
+register with +77.7 ps of setup slack at SS after placement (run 39 of the run
+table), and +94.2 ps at sign-off (run 46). The floorplan check passes in CI on
+the placed bank, and the sign-off command's sdc check passes on every level in
+the early runs of CI.

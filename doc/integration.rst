@@ -193,9 +193,10 @@ Partition port budgets
 ======================
 
 The partitions are hardened on their own, so each partition port gets a budget
-that the top honours. The budgets follow the first top placement and are
-written into each partition's constraints from it. Until that placement the
-column on the right cannot be filled.
+that the top honours. The budgets follow the first top placement and stand in
+each partition's constraints and sign-off configuration. They are external
+delays at the partition's ports, counted from the mean clock arrival, so a
+larger input delay or output delay is a tighter budget for the partition.
 
 .. list-table::
    :header-rows: 1
@@ -205,66 +206,66 @@ column on the right cannot be filled.
      - Ports
      - Dir
      - Path
-     - Budget from the flow
+     - Budget (ps)
    * - ``sb_credit``
      - ``disp_valid``, ``disp_class``, ``disp_rob_tag``
      - in
      - top pins through the north strip, no register
-     - input delay after the first top placement
+     - input 560
    * - ``sb_credit``
      - ``disp_throttle``
      - out
      - throttle register to the top's reset gate and the north pins
-     - output delay after the first top placement
+     - output 725
    * - ``sb_credit``
      - ``report_valid``, ``report_bank``
      - in
      - top's report register
-     - after the first top placement
+     - input 350
    * - ``sb_credit``
      - ``return_valid``, ``return_epoch``, ``return_count``,
        ``return_atomic``
      - in
      - bank return register (E1), through the top with no register
-     - after the first top placement
+     - input 800
    * - ``sb_credit``
      - ``order_valid``, ``order_epoch``, ``order_kind``, ``drain_epoch``,
        ``drain_epoch_closed``, ``oldest_valid``, ``oldest_rob_tag``
      - out
      - credit manager registers to the top's tagging logic, the banks and
        the register file
-     - after the first top placement
+     - output 800, ``drain_epoch`` 900
    * - ``sb_credit``
      - ``store_reserve``, ``fence_reserve``, ``atomic_reserve``
      - in
      - top's register file
-     - after the first top placement
+     - input 600
    * - ``sb_bank``
      - ``cmt_*``
      - in
      - top's per-bank output register
-     - after the first top placement
+     - input 500
    * - ``sb_bank``
      - ``entry_freed``, ``entry_merged``, ``return_*``, ``parity_error``
      - out
      - bank registers to the top's counts, the credit manager and the
        register file
-     - after the first top placement
+     - output 800, ``return_*`` 900
    * - ``sb_bank``
      - ``drain_valid``, ``drain_addr``, ``drain_data``, ``drain_mask``
      - out
      - drain output register through the south strip
-     - output delay after the first top placement
+     - output 600
    * - ``sb_bank``
      - ``drain_ready``, ``drain_ack``
      - in
      - south pins through the south strip
-     - input delay after the first top placement
+     - input 650
    * - ``sb_bank``
      - ``drain_epoch``, ``drain_epoch_closed``, ``drain_watermark``
      - in
      - credit manager and register file, registered at the bank's input
-     - after the first top placement
+     - input 800, ``drain_watermark`` 600
 
 For a path that passes through the top without a register, the partition's
 budget is the top's pin budget plus the delay of the strip buffer and the
