@@ -15,7 +15,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all ci ci-flow ci-signoff early signoff clean FORCE
+.PHONY: all ci ci-flow ci-signoff early signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(foreach level,$(LEVELS),place-$(level))
@@ -199,6 +199,26 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	done; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the base revision, from the finished levels and their sign-off runs
+HANDOFF := $(BUILD)/handoff/base
+
+handoff: $(foreach level,$(LEVELS),finish-$(level)) $(foreach part,$(PARTITIONS),abstract-$(part))
+	@for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $$out/$$level.v; \
+	  cp constraints/$$level.sdc $$out/$$level.sdc; \
+	  for corner in ss tt ff; do \
+	    test ! -f $(BUILD)/$$level/$${level}_$$corner.lib || cp $(BUILD)/$$level/$${level}_$$corner.lib $$out/; \
+	  done; \
+	  test ! -f $(BUILD)/$$level/$$level.lef || cp $(BUILD)/$$level/$$level.lef $$out/; \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	    test -f $$spef || { echo "handoff: no parasitics of $$level; run make signoff first"; exit 1; }; \
+	    cp $$spef $$out/$$level.$$(basename $$spef); \
+	  done; \
+	  echo "handoff: $$out"; ls $$out; \
+	done
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -155,8 +155,8 @@ Hand-off views
 ==============
 
 Each revision (base and ECO) is handed off as a set of views for every level.
-``make handoff`` builds them from a clean checkout, and ``make signoff``
-rebuilds every level and runs sign-off before it.
+Run ``make signoff`` first, which rebuilds every level and writes the
+parasitics, and then ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +184,13 @@ rebuilds every level and runs sign-off before it.
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the level's constraints by mode
 
-``make handoff`` writes them to ``build/handoff/base/NAME/`` and
-``build/handoff/eco/NAME/``, where NAME is ``sb_top``, ``sb_bank`` or
+``make handoff`` writes the base revision's views to
+``build/handoff/base/NAME/``, where NAME is ``sb_top``, ``sb_bank`` or
 ``sb_credit``. The views are never committed. The SRAM timing inside them
-comes from a single-corner model of the macro and is an estimate.
+comes from a single-corner model of the macro and is an estimate. Note that
+the flow writes abstracts and timing models for the two partitions only, so
+the top's own ``sb_top.lef`` and Liberty files are not yet among its views,
+and the ECO revision has no views yet.
 
 Partition port budgets
 ======================
