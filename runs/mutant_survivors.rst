@@ -1,0 +1,55 @@
+Mutants, coverage and the answered survivors
+============================================
+
+The sign-off command's coverage and mutant checks were run on each
+configuration with ``--only bench,coverage,mutants -j 4``. The first run on the
+top passed the bars but left six survivors, and the credit manager's first CI
+run missed them (22 of 30 and 12 of 20). Every survivor that a test at the
+ports can reach was answered with a test of what the specification states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - sb_top
+     - 100% (680 of 680)
+     - 99.6% (238 of 239)
+     - 30 of 30
+     - 19 of 20
+   * - sb_bank
+     - 100% (181 of 181)
+     - 100% (74 of 74)
+     - 30 of 30
+     - 20 of 20
+   * - sb_credit
+     - 100% (314 of 314)
+     - 100% (62 of 62)
+     - 29 of 30
+     - 16 of 20
+
+The tests that answered the survivors are runs of up to 95 stores merged into
+every entry of every bank (the returned store credits and the parity of bytes
+that a merge does not write), reads of OLDEST_ROB_TAG after every step of the
+order window, core resets with sixteen live epochs followed by traffic through
+every epoch row, and a PARITY_STATUS read that must leave the sticky bits set.
+The credit manager's own directed bench counts as an extra bench of its
+configuration and catches one more mutant of its tracker.
+
+The uncovered branch of the top is the else arm of ``if (!ack_sync)`` in the ring
+node's hold state. After a reply or a ring reset the acknowledge falls at least
+two ring cycles before a new frame can finish, so no legal input reaches it.
+
+Six survivors are left, and no test at the ports can see them:
+
+- Top 92 and credit manager 100 change a tracker row's clock-gate enable so that
+  the row after the tail is written with zero. That row is free, or it is the
+  oldest and the order window has already copied it.
+- Credit manager 21 and 92 delay ``drain_epoch_closed`` by one cycle, so a drain
+  comes a cycle later. The specification does not fix the drain latency.
+- Credit manager 91 and 107 change the closed bit of an epoch opened in the
+  same cycle. No bank can hold a store of it yet, because a store reaches its
+  entry at least nine cycles after its dispatch.
