@@ -49,3 +49,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 48,sb_top,final,15.3,0.0,10.2,,0,,hold cells freed; 574 hold buffers (43.4 um2; 3.3%); on the rebuilt bank,top_hold_slew_routing.rst
 49,sb_top,signoff electrical+clocks+slack,68.3,0.0,11.4,,,,on run 43: slack and clocks pass; one clock buffer input at 82.8 ps,top_hold_slew_routing.rst
 50,sb_top,signoff full,58.3,0.0,9.4,,,,on run 48; structure (drain interleave ties; now allowed) and IR 41.2% (fed at M6 die edges; M7 pins added) failed; drc; mutants and levels still running at the report,first_full_signoff.rst
+51,sb_bank,signoff full,162.0,0.0,14.2,,0,3549,SIGNOFF PASS: 27 passed; figures recorded with --record,partition_signoff_pass.rst
+52,sb_credit,signoff full,94.2,0.0,9.4,,0,3916,SIGNOFF PASS: 26 passed; figures recorded with --record; layout from before the last flow changes,partition_signoff_pass.rst
