@@ -8,8 +8,9 @@ set macro_libraries [list $platform/lib/NLDM/fakeregfile_64x64.lib]
 # top's edge strips, that gives the top its 2:1 outline. The width follows from the cell area.
 set core_rows 392
 set target_utilization 0.54
-# Placement's buffering and repair add about 15% to the scan netlist's area.
-set placement_growth 1.15
+# Placement, the clock tree and hold repair add about 27% to the scan netlist's area (2,812 um2
+# grew to 3,565 um2 in the finished layout of run 51), and the 54% holds for the finished bank.
+set placement_growth 1.27
 # Rows stay 1 um clear of the SRAMs, and the strip beyond is held at half density for the hold buffers of the ECO.
 set macro_keepout 1.0
 set hold_strip_width 4.0
