@@ -41,6 +41,18 @@ set credit_y [expr {$edge_height + $bank_height + $channel_height}]
 place_macro -macro_name [$credit getName] -location [list $credit_x $credit_y] -orientation R0
 $credit setPlacementStatus FIRM
 
+# Keep logic out of the channel under the credit manager and the gaps between the banks
+# Only repeaters of the commit wires belong in the channel. Blocked alone, it pushed the top's
+# logic into the bank gaps and global routing overflowed there, so the gaps are blocked too.
+# Soft blockages bind global placement only, and the repair steps may still put buffers there.
+set bank_top [expr {$edge_height + $bank_height}]
+create_blockage -soft -region [list $credit_x $bank_top [expr {$credit_x + $credit_width}] $credit_y]
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+  set gap_left [ord::dbu_to_microns [[$left getBBox] xMax]]
+  set gap_right [ord::dbu_to_microns [[$right getBBox] xMin]]
+  create_blockage -soft -region [list $gap_left $edge_height $gap_right $bank_top]
+}
+
 # Keep the top's wires off M1 to M6 over the partitions
 # The abstracts show only the partitions' own shapes, so that pins can be reached at their edges.
 # M4 stays open for 1 um inside the east and west edges and M5 inside the north and south edges,
