@@ -139,23 +139,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top, one corner a session
+# Timing views and abstracts, one corner a session
 # The top starts on views of the placed partitions; make VIEW_STAGE=final takes them from the
-# finished layouts, as sign-off of the top needs.
+# finished layouts, as sign-off of the top needs. The top's own views, for the hand-off, come
+# from its finished layout.
 VIEW_STAGE ?= place
 
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/lib/abstract.tcl $(LAYOUT_HOOKS)
-	@echo "views of $(1) from its $(VIEW_STAGE) stage"
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS)
+	@echo "views of $(1) from its $(2) stage"
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=$(2))
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=typical VIEW_STAGE=$(2))
+	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=$(2))
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
-$(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part))))
+$(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part),$(VIEW_STAGE))))
+$(eval $(call view_rules,sb_top,final))
 
 # Early sign-off of each placed level
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -188,13 +190,21 @@ ci: ci-signoff ci-flow early
 
 # Full sign-off of every level, partitions first, with the top built on the finished partitions
 # Each level gets a whole run in build/signoff/LEVEL, where the top's check of its levels and the
-# project checks read it. Every level is run, and the target fails at the end if any run failed.
+# project checks read it. The partitions run side by side and the top after them. Every level is
+# run, and the target fails at the end if any run failed.
+SIGNOFF_JOBS := 6
+
 signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	$(MAKE) VIEW_STAGE=final finish-sb_top final-picture-sb_top
-	@status=0; \
-	for level in $(LEVELS); do \
+	@status=0; pids=""; \
+	for level in $(PARTITIONS); do \
 	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "sign-off of sb_top"; \
+	signoff run signoff/sb_top.toml -j $$(( 2 * $(SIGNOFF_JOBS) )) > $(BUILD)/sb_top/signoff.log 2>&1 || status=1; \
+	for level in $(LEVELS); do \
 	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$$level/signoff.log; \
 	done; \
 	$(MAKE) project-checks || status=1; \
@@ -203,7 +213,7 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 # Hand-off views of the base revision, from the finished levels and their sign-off runs
 HANDOFF := $(BUILD)/handoff/base
 
-handoff: $(foreach level,$(LEVELS),finish-$(level)) $(foreach part,$(PARTITIONS),abstract-$(part))
+handoff: $(foreach level,$(LEVELS),finish-$(level)) $(foreach level,$(LEVELS),abstract-$(level))
 	@for level in $(LEVELS); do \
 	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
 	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \

@@ -33,8 +33,11 @@ if {$mode eq "func"} {
 }
 
 # Boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# Timing views are written without the driver and load, so the core's own cells count once.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+}
 
 # Derates and limits
 set_timing_derate -early 0.95 -cell_delay
