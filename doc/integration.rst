@@ -142,7 +142,7 @@ flop shifts.
 Floorplan at the core level
 ===========================
 
-The block is a 2:1 rectangle of about 325 x 162 um (a first estimate). Pins
+The block is a 2:1 rectangle of 328.32 x 164.16 um. Pins
 are on the north edge for dispatch, throttle, clock and reset, on the west edge
 for commit, on the south edge for drain and on the east edge for the ring and
 test. The block routes on M1 to M7 and leaves a third of the M7 tracks free
@@ -172,25 +172,25 @@ parasitics, and then ``make handoff``.
      - ``NAME.lef``
      - pins, obstructions and the M7 stripes left free
    * - Timing models
-     - ``NAME_ss.lib``, ``NAME_ff.lib``
-     - the level at the slow and the fast corner
+     - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - the level at the slow, typical and fast corner, each written with that
+       corner alone loaded and without the boundary's driving cell and load
    * - Netlist
      - ``NAME.v``
      - routed netlist with scan stitched
    * - Parasitics
-     - ``NAME.spef``
-     - extracted parasitics of the routed level
+     - ``NAME.SS.spef``, ``NAME.TT.spef``, ``NAME.FF.spef``
+     - extracted parasitics of the routed level, one file a corner
    * - Constraints
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the level's constraints by mode
+     - ``NAME.sdc``
+     - the level's constraints; the environment variable ``SIGNOFF_MODE``
+       selects the mode (``func`` or ``shift``)
 
 ``make handoff`` writes the base revision's views to
 ``build/handoff/base/NAME/``, where NAME is ``sb_top``, ``sb_bank`` or
 ``sb_credit``. The views are never committed. The SRAM timing inside them
-comes from a single-corner model of the macro and is an estimate. Note that
-the flow writes abstracts and timing models for the two partitions only, so
-the top's own ``sb_top.lef`` and Liberty files are not yet among its views,
-and the ECO revision has no views yet.
+comes from a single-corner model of the macro and is an estimate. The ECO
+revision has no views yet.
 
 Partition port budgets
 ======================

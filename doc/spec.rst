@@ -926,6 +926,46 @@ down from the north-west region, and bank 3 takes its wires through the
 channel under the credit manager, where only repeaters are placed. Each bank's
 drain pins lie on its south edge, above the top's drain pins.
 
+Outline as built
+----------------
+
+The first synthesis and layouts changed the outline as the table shows. The
+bank holds 40 entries and is sized from its scan netlist's area with the 27%
+that placement, the clock tree and hold repair add, so that the finished bank
+stands at 54%. The credit manager came out wider than planned, so it covers
+banks 2 and 3, and both take their commit wires through the channel under it.
+The top keeps its own logic out of that channel and out of the gaps between
+the banks by soft placement blockages, so that only repeaters stand there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Planned, um
+     - Built, um
+   * - Die
+     - 325 x 162
+     - 328.32 x 164.16
+   * - Bank, each of four
+     - 76 x 105
+     - 70.848 x 105.84
+   * - Gap between banks
+     - 7
+     - 6.912
+   * - Channel under the credit manager
+     - 10
+     - 10.8
+   * - Credit manager
+     - 107 x 43
+     - 155.52 x 43.2
+   * - North-west region
+     - 199 x 43
+     - 162.43 x 54.0
+   * - Ring column
+     - 10
+     - 10.368
+
 Inside a bank
 -------------
 

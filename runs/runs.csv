@@ -51,3 +51,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 50,sb_top,signoff full,58.3,0.0,9.4,,,,on run 48; structure (drain interleave ties; now allowed) and IR 41.2% (fed at M6 die edges; M7 pins added) failed; drc; mutants and levels still running at the report,first_full_signoff.rst
 51,sb_bank,signoff full,162.0,0.0,14.2,,0,3549,SIGNOFF PASS: 27 passed; figures recorded with --record,partition_signoff_pass.rst
 52,sb_credit,signoff full,94.2,0.0,9.4,,0,3916,SIGNOFF PASS: 26 passed; figures recorded with --record; layout from before the last flow changes,partition_signoff_pass.rst
+53,sb_top,signoff ir+power,,,,,,,M7 straps as supply pins: static drop 0.22% (1.57 mV) against 41.2% in run 50; 63.8 mW; read with the partitions of runs 51 and 52,top_supply_pins.rst
+54,sb_bank,final,169.4,0.0,15.1,,0,4010,bank sized with 27% growth: 70.848 um wide; 53% at the finished layout against 58.8%,top_supply_pins.rst
+55,sb_top,final,78.4,0.0,10.2,,0,,soft blockages over the channel and bank gaps: 0 cells other than repeaters in the channel (316 before); on the partitions of runs 54 and 52,top_supply_pins.rst
