@@ -191,19 +191,21 @@ ci: ci-signoff ci-flow early
 # Full sign-off of every level, partitions first, with the top built on the finished partitions
 # Each level gets a whole run in build/signoff/LEVEL, where the top's check of its levels and the
 # project checks read it. The partitions run side by side and the top after them. Every level is
-# run, and the target fails at the end if any run failed.
+# run, and the target fails at the end if any run failed. After a change that moves the recorded
+# figures, make signoff SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_JOBS := 6
+SIGNOFF_ARGS ?=
 
 signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	$(MAKE) VIEW_STAGE=final finish-sb_top final-picture-sb_top
 	@status=0; pids=""; \
 	for level in $(PARTITIONS); do \
 	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "sign-off of sb_top"; \
-	signoff run signoff/sb_top.toml -j $$(( 2 * $(SIGNOFF_JOBS) )) > $(BUILD)/sb_top/signoff.log 2>&1 || status=1; \
+	signoff run signoff/sb_top.toml -j $$(( 2 * $(SIGNOFF_JOBS) )) $(SIGNOFF_ARGS) > $(BUILD)/sb_top/signoff.log 2>&1 || status=1; \
 	for level in $(LEVELS); do \
 	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$$level/signoff.log; \
 	done; \
