@@ -8,6 +8,9 @@ if {[info exists ::env(CHECK_DATABASE)]} {
 # Targets of the specification
 set utilization_target [dict get {sb_bank 0.54 sb_credit 0.58 sb_top {}} $::env(BLOCK)]
 set utilization_tolerance 0.025
+# The targets hold for the finished layout. The clock tree, hold repair and routing added 6% to the
+# bank's placed cells (run 54), so a placed level may stand up to that much under its target.
+set later_growth 1.06
 set widest_channel 12.0
 set longest_chain 800
 set reserved_share [expr {1.0 / 3}]
@@ -67,8 +70,13 @@ foreach inst [$db_block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
-if {$utilization_target ne "" && abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is off the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+if {$utilization_target ne ""} {
+  set lowest [expr {$utilization_target / $later_growth - $utilization_tolerance}]
+  set highest [expr {$utilization_target + $utilization_tolerance}]
+  if {$utilization < $lowest || $utilization > $highest} {
+    fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%% for the target of %.0f%%" \
+      [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}] [expr {100 * $utilization_target}]]
+  }
 }
 
 # Count the SLVT share of the standard cells
