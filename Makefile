@@ -118,14 +118,14 @@ finish-$(1): $(BUILD)/$(1)/final.odb
 check-$(1): $(BUILD)/$(1)/place.odb
 	$$(call run_layout_check,$(1),scripts/check_floorplan.tcl)
 
-# Draw the placed level, and the finished one for the README
+# Draw the placed level, and the finished one for the README (the top) and doc/images (each level)
 picture-$(1): $(BUILD)/$(1)/place.odb
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=place PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@echo "wrote $(BUILD)/$(1)/place.png"
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter sb_top,$(1)),800,360) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@echo "wrote $$@, $$$$(stat -c %s $$@) bytes"
 
