@@ -54,3 +54,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 53,sb_top,signoff ir+power,,,,,,,M7 straps as supply pins: static drop 0.22% (1.57 mV) against 41.2% in run 50; 63.8 mW; read with the partitions of runs 51 and 52,top_supply_pins.rst
 54,sb_bank,final,169.4,0.0,15.1,,0,4010,bank sized with 27% growth: 70.848 um wide; 53% at the finished layout against 58.8%,top_supply_pins.rst
 55,sb_top,final,78.4,0.0,10.2,,0,,soft blockages over the channel and bank gaps: 0 cells other than repeaters in the channel (316 before); on the partitions of runs 54 and 52,top_supply_pins.rst
+56,sb_credit,signoff full,93.4,0.0,9.5,,0,3909,SIGNOFF PASS: 27 passed; the credit manager rebuilt from the committed scripts,clean_signoff.rst
+57,sb_bank,signoff full,181.1,0.0,13.6,,0,3507,all checks pass but record: core area and wire length moved with the wider bank (7498.6 against 6858.4 um2),clean_signoff.rst
+58,sb_top,signoff full,,,,,,,on the partitions of runs 51 and 52; electrical failed on one clock buffer input at 88.1 ps (127 um tree wire); stopped in DRC and routing,clean_signoff.rst
+59,sb_top,signoff electrical+slack+clocks,20.9,0.0,10.2,,,,tree wires at most 60 um: electrical passes; worst setup disp_class[4] to the credit manager,clean_signoff.rst
+60,all,make signoff from a clean checkout,,,,,,,bank and credit manager SIGNOFF PASS; top failed routing only (2044 end-of-line keepouts at partition pins); project checks pass; 96 minutes,clean_signoff.rst
+61,sb_top,signoff routing,,,,,0,,pin wire stubs joined to the pins in the partitions' abstracts: routing passes,clean_signoff.rst
+62,sb_bank,make signoff from a clean checkout,181.1,0.0,13.6,,0,3507,SIGNOFF PASS: 27 passed; figures recorded; slew 77.0 ps; IR 0.65%,clean_signoff.rst
+63,sb_credit,make signoff from a clean checkout,93.4,0.0,9.5,,0,3909,SIGNOFF PASS: 26 passed; figures recorded; slew 59.7 ps; IR 0.16%,clean_signoff.rst
+64,sb_top,make signoff from a clean checkout,64.0,0.0,9.9,,0,1445,SIGNOFF PASS: 29 passed; figures recorded; slew 68.0 ps; IR 0.29%; levels read runs 62 and 63,clean_signoff.rst
+65,all,project checks of the same run,22.7,0.0,7.3,,,,scan shift of 48 chains; four-state run; flat timing (setup SS +22.7 ps; hold FF +7.3 ps); every target met; make signoff exit 0 after 75 minutes,clean_signoff.rst
