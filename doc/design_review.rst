@@ -176,6 +176,7 @@ assertions of the fence release bound, of no acknowledge arriving unowed and
 of no transfer during reset are checked in every run. Both Murphi models pass
 (see Model checking). The credit manager's dispatch pins reach its throttle
 register with +77.7 ps of setup slack at SS after placement (run 39 of the run
-table), and +94.2 ps at sign-off (run 46). The floorplan check passes in CI on
+table), and +93.4 ps at sign-off (run 63). The floorplan check passes in CI on
 the placed bank, and the sign-off command's sdc check passes on every level in
-the early runs of CI.
+the early runs of CI. Every level gives SIGNOFF PASS in one run of
+``make signoff`` from a clean checkout (runs 62 to 64).

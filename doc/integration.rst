@@ -170,7 +170,8 @@ parasitics, and then ``make handoff``.
      - merged GDS of the level, partitions included at the top
    * - Abstract
      - ``NAME.lef``
-     - pins, obstructions and the M7 stripes left free
+     - pins, obstructions and the M7 stripes left free; a partition's pin
+       includes the stub of its own wire at the pin
    * - Timing models
      - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
      - the level at the slow, typical and fast corner, each written with that

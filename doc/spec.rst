@@ -966,6 +966,18 @@ the banks by soft placement blockages, so that only repeaters stand there.
      - 10
      - 10.368
 
+The finished partitions of the last sign-off run from a clean checkout
+(runs 62 and 63 of the run table) are drawn below, first the bank with its two
+SRAMs on the east side, then the credit manager.
+
+.. image:: images/sb_bank_layout.png
+   :width: 180
+   :alt: Finished bank with the two SRAMs stacked at mid-height on the east side
+
+.. image:: images/sb_credit_layout.png
+   :width: 360
+   :alt: Finished credit manager
+
 Inside a bank
 -------------
 
