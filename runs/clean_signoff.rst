@@ -167,3 +167,11 @@ not judge. Windows outside the sample were not checked in this run.
 Paths through the SRAMs rest on their typical-only view, so their timing
 figures are estimates. The top's IR drop counts from its M7 supply pins, and
 the core's grid above them adds its own drop.
+
+Hand-off views
+--------------
+
+``make handoff`` on the same build (run 66) wrote the views of every level to
+``build/handoff/base/``: GDS, LEF, Liberty at SS, TT and FF, the routed
+netlist, SPEF at SS, TT and FF, and the SDC. The top's own LEF and Liberty
+views were written there from its finished layout, one corner a session.

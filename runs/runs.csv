@@ -64,3 +64,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 63,sb_credit,make signoff from a clean checkout,93.4,0.0,9.5,,0,3909,SIGNOFF PASS: 26 passed; figures recorded; slew 59.7 ps; IR 0.16%,clean_signoff.rst
 64,sb_top,make signoff from a clean checkout,64.0,0.0,9.9,,0,1445,SIGNOFF PASS: 29 passed; figures recorded; slew 68.0 ps; IR 0.29%; levels read runs 62 and 63,clean_signoff.rst
 65,all,project checks of the same run,22.7,0.0,7.3,,,,scan shift of 48 chains; four-state run; flat timing (setup SS +22.7 ps; hold FF +7.3 ps); every target met; make signoff exit 0 after 75 minutes,clean_signoff.rst
+66,all,make handoff on the same build,,,,,,,views of every level written in 28 s: GDS; LEF; Liberty at SS TT FF; netlist; SPEF at SS TT FF; SDC,clean_signoff.rst
