@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5 }   # each SRAM is taken at 1.5 mW
+
+# Outline at the specification's 54% utilization, from the finished cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+max = 7500

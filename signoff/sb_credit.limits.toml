@@ -24,3 +24,8 @@ ir_drop_pct = 1.5                  # half of the 3% per rail; the top takes the 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at the specification's 58% utilization, from the finished cells and taps
+[[goal]]
+figure = "die_area_um2"
+max = 6800

@@ -92,3 +92,8 @@ min = 2.0
 [[goal]]
 figure = "bench_drain_per_cycle"   # FIGURE drain_per_cycle of the workload run
 min = 4.0
+
+# Outline: the 2:1 rectangle that holds the partitions at their utilization, the edge strips and one channel
+[[goal]]
+figure = "die_area_um2"
+max = 54000
