@@ -139,6 +139,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Count the cells of each stage by the step that added them
+CENSUS_STAGES := floorplan place clock_tree cts route final
+
+$(foreach level,$(LEVELS),census-$(level)): census-%: $(BUILD)/%/final.odb
+	@mkdir -p $(BUILD)/$*/census
+	@for stage in $(CENSUS_STAGES); do \
+	  CENSUS_STAGE=$$stage $(call run_layout_check,$*,scripts/cell_list.tcl) || exit 1; \
+	done
+	tclsh scripts/cell_census.tcl $(BUILD)/$* $(CENSUS_STAGES) > $(BUILD)/$*/census/census.txt
+	@cat $(BUILD)/$*/census/census.txt
+
 # Timing views and abstracts, one corner a session
 # The top starts on views of the placed partitions; make VIEW_STAGE=final takes them from the
 # finished layouts, as sign-off of the top needs. The top's own views, for the hand-off, come
