@@ -65,3 +65,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 64,sb_top,make signoff from a clean checkout,64.0,0.0,9.9,,0,1445,SIGNOFF PASS: 29 passed; figures recorded; slew 68.0 ps; IR 0.29%; levels read runs 62 and 63,clean_signoff.rst
 65,all,project checks of the same run,22.7,0.0,7.3,,,,scan shift of 48 chains; four-state run; flat timing (setup SS +22.7 ps; hold FF +7.3 ps); every target met; make signoff exit 0 after 75 minutes,clean_signoff.rst
 66,all,make handoff on the same build,,,,,,,views of every level written in 28 s: GDS; LEF; Liberty at SS TT FF; netlist; SPEF at SS TT FF; SDC,clean_signoff.rst
+67,sb_credit,route,81.1,0.0,8.5,,,3907,"variants of the signed-off floorplan at three threads: placement's own buffering off gave 27,765 cells against 30,848 (B); slack given back for area (C) +25.9 ps; no timing weights (D) +40.3 ps; slew to 80 ps (E) 26,037 cells",cell_growth.rst
+68,sb_bank,route,172.6,0.0,12.6,,,3984,"placement's own buffering off: 22,085 cells against 23,463; with slew repaired to 80 ps 20,304",cell_growth.rst
+69,sb_top,route,-7.4,-18.4,7.8,,,38304,"placement's own buffering off at the top: 12,263 cells against 11,615 and setup missed at global route; the top keeps it",cell_growth.rst

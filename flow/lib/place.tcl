@@ -6,7 +6,8 @@ open_stage floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow $placement_resize_overflow \
+  -density $place_density
 
 # Stitch the scan chains by location
 foreach {clock chains first_port} $scan_chains {

@@ -24,7 +24,11 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # Placement
+# Global placement only weights nets by timing here and leaves the netlist alone. Its own buffering
+# put 1,400 more cells into the finished bank and 3,100 into the credit manager than slew repair and
+# timing repair after the tree then need, with the same area and slack (runs 67 and 68).
 set place_density 0.62
+set placement_resize_overflow 0
 
 # Scan chains: clock, chains and first scan_in bit
 set scan_chains {clk 8 0}

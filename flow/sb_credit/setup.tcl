@@ -17,7 +17,9 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # Placement
+# Global placement only weights nets by timing and leaves the netlist alone, as in the bank.
 set place_density 0.66
+set placement_resize_overflow 0
 
 # Scan chains: clock, chains and first scan_in bit
 set scan_chains {clk 8 0}

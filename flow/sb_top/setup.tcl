@@ -29,7 +29,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
+# The top keeps global placement's buffering of the long wires between the partitions. Without it
+# setup missed by 7 ps at global route and hold repair left misses (run 69).
 set place_density 0.55
+set placement_resize_overflow 1
 
 # Scan chains of the top's own logic: clock, chains and first scan_in bit
 # The ring clock's few flops get one chain, so that no chain mixes the clocks.
