@@ -395,9 +395,10 @@ other. After a longer reset the throttle of cycle s is all ones and nothing is
 dispatched in cycle s+1.
 
 Drains taken before the reset are never acknowledged. The L1 banks take the
-same reset and drop what they owe, and the testbench asserts that no
-acknowledge arrives for a drain made before the reset. The ring side is not
-affected by a core reset.
+same reset and drop what they owe. An acknowledge that arrives anyway for a
+drain made before the reset finds none owed and is ignored. The testbench's
+L1 banks send one only on purpose, to check that it is ignored. The ring side
+is not affected by a core reset.
 
 Let ``ring_rst_n`` be low in ring cycles r to s. Flits on ``ring_in`` in those
 cycles are dropped, ``ring_out`` is idle (0x00) from ring cycle r+1 to s+1,
@@ -591,7 +592,7 @@ Cases where requests meet
    * - Acknowledge during a core reset, or after it for a drain made before
        it
      - Ignored, because no acknowledge is owed. The L1 banks send none, and
-       the testbench asserts that none arrives.
+       the testbench sends one only to check that it is ignored.
    * - Acknowledges after a core reset
      - Matched in order to the drains made after the reset.
    * - Ring access during a core reset, performed before the reset began

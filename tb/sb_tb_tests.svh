@@ -493,6 +493,31 @@
     wait_idle(800, "full bank");
     capacity_check = 1'b0;
 
+    // A pair of bank 1 and bank 0 followed at once by a pair all to bank 0
+    // puts three stores in flight to bank 0 after ready was decided. The
+    // leading stores move the pattern across every count of free entries.
+    for (int lead = 0; lead < 3; lead++) begin
+      phase($sformatf("full bank: pairs of banks 1 and 0, then pairs of bank 0, after %0d leading stores", lead));
+      l1_ready_pct[0] = 0;
+      capacity_check = 1'b1;
+      start_count[0] = model.cum_commit[0];
+      for (int i = 0; i < lead; i++) void'(push_op(CLASS_STORE, 0, 1'b0));
+      for (int i = 0; i < 16; i++) begin
+        void'(push_op(CLASS_STORE, 1, 1'b0));
+        void'(push_op(CLASS_STORE, 0, 1'b0));
+        void'(push_op(CLASS_STORE, 0, 1'b0));
+        void'(push_op(CLASS_STORE, 0, 1'b0));
+      end
+      wait_cycles(150);
+      accepted = model.cum_commit[0] - start_count[0];
+      phase($sformatf("bank 0 took %0d stores, ready %b", accepted, ready_seen));
+      if (accepted > BANK_ENTRIES || accepted < BANK_ENTRIES - 5) bench_fail($sformatf("full bank took %0d stores", accepted));
+      if (ready_seen) bench_fail("commit ready high with bank 0 full");
+      l1_ready_pct[0] = 100;
+      wait_idle(800, "full bank behind mixed pairs");
+      capacity_check = 1'b0;
+    end
+
     phase("acknowledge depth: slow acknowledges on every port");
     set_l1(100, 200, 200);
     for (int i = 0; i < 96; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
@@ -752,6 +777,33 @@
     wait_cycles(150);
     gen_mode = GEN_NONE;
     wait_idle(1000, "after core resets");
+
+    // The L1 banks drop what they owe at a core reset. An acknowledge sent
+    // anyway for a drain from before the reset finds none owed and must be
+    // ignored, both in the first cycle out of reset and on an idle port later.
+    phase("stale acknowledges after a core reset with drains owed on every port");
+    set_l1(100, 30, 40);
+    for (int i = 0; i < 16; i++) void'(push_op(CLASS_STORE, i % 4, 1'b0));
+    void'(push_op(CLASS_FENCE, 0, 1'b0));
+    while (owed[0].size() == 0 || owed[1].size() == 0 || owed[2].size() == 0 || owed[3].size() == 0) @(posedge clk);
+    core_reset_left = 2;
+    for (int p = 0; p < 4; p++) stale_ack[p] = 1;
+    wait_cycles(8);
+    for (int p = 0; p < 4; p++) begin
+      if (stale_ack[p] != 0) bench_fail($sformatf("no stale acknowledge sent on port %0d after the core reset", p));
+    end
+
+    // check that traffic after them drains and returns its credits
+    set_l1(100, 1, 3);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 24; i++) void'(push_op((i % 8 == 7) ? CLASS_RELEASE : CLASS_STORE, i % 4, 1'b0));
+      void'(push_op(CLASS_ATOMIC, round, 1'b0));
+      void'(push_op(CLASS_FENCE, 0, 1'b0));
+      wait_idle(600, "traffic after stale acknowledges");
+      for (int p = 0; p < 4; p++) stale_ack[p] = 1;
+      wait_cycles(4);
+    end
+    check_after_runs();
 
     phase("ring reset alone in mid-traffic, during a ring write");
     gen_mode = GEN_MIXED;

@@ -140,6 +140,7 @@ module sb_top_tb;
   bit l1_ready_now [4] = '{default: 1'b0};
   int quiet_from [4] = '{default: 0};
   bit ack_hold [4] = '{default: 1'b0};
+  int stale_ack [4] = '{default: 0};
 
   // statistics
   int commit_count = 0;
@@ -272,6 +273,7 @@ module sb_top_tb;
     logic [7:0] class_now;
     logic [31:0] tag_now;
     bit ack_now [4];
+    bit stale_now;
     bit same_bank;
 
     model.cycle = cycle;
@@ -375,8 +377,16 @@ module sb_top_tb;
       l1_ready_now[p] = (l1_ready_pct[p] >= 100) ? 1'b1 : ($urandom_range(99) < l1_ready_pct[p]);
       ack_now[p] = rst_now && !ack_hold[p] && owed[p].size() > 0 && owed_due[p][0] <= cycle;
       if (ack_now[p] && owed[p].size() == 0) bench_fail($sformatf("L1 bank %0d acknowledges with nothing owed", p));
+
+      // Send a requested stale acknowledge only out of reset, with nothing
+      // owed and no drain presented, so that the block owes none for it.
+      stale_now = rst_now && rst_d1 && stale_ack[p] > 0 && owed[p].size() == 0 && !drain_valid[p];
+      if (stale_now) begin
+        stale_ack[p]--;
+        phase($sformatf("L1 bank %0d sends an acknowledge with none owed", p));
+      end
       drain_ready[p] = l1_ready_now[p];
-      drain_ack[p] = ack_now[p];
+      drain_ack[p] = ack_now[p] || stale_now;
     end
     rst_n = rst_now;
 
