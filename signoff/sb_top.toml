@@ -73,3 +73,24 @@ reason = "held while the request is high, and read only after the synchronized r
 scheme = "qualified"
 from = ["u_registers.core_read_data"]
 reason = "held while the acknowledge is high, and read only after the synchronized acknowledge"
+
+# Planted faults of the high-severity findings in the design review
+# Review of the plan, case 1: epoch rows overdrawn by the cycle in flight
+[[fault]]
+patch = "tests/cases/fault_epoch_pool_overflow.patch"
+fails = "bench"
+
+# Review of the plan, case 4: a stale acknowledge after a core reset is taken
+[[fault]]
+patch = "tests/cases/fault_stale_ack_taken.patch"
+fails = "bench:run/test=resets"
+
+# Second review, case 1: commits reach a bank that has no free entry
+[[fault]]
+patch = "tests/cases/fault_full_bank_accepts.patch"
+fails = "bench"
+
+# Second review, case 2: the two commit ports get readies that differ
+[[fault]]
+patch = "tests/cases/fault_commit_ready_split.patch"
+fails = "bench"
