@@ -29,7 +29,8 @@ Review of the plan
      - Epoch rows are a pool of 32 credits (release and fence one, atomic
        two), reserved for the cycle in flight like the other pools.
      - +test=limits (back-to-back releases and atomics from a nearly full
-       pool), Murphi ordering model
+       pool), Murphi ordering model, planted fault
+       ``fault_epoch_pool_overflow``
    * - 2
      - 1,250 ps less 500 input delay, 30 uncertainty, 36 setup, 15 clock
        derate and 46 port buffer leaves 623 ps, and the planned 650 ps of
@@ -53,7 +54,9 @@ Review of the plan
      - high
      - The L1 banks share the reset and drop what they owe. A bank ignores an
        acknowledge that it does not owe.
-     - +test=resets, with the assertion that no acknowledge arrives unowed
+     - +test=resets (stale acknowledges after a core reset), with the
+       assertion that no acknowledge arrives unowed, planted fault
+       ``fault_stale_ack_taken``
    * - 5
      - Counting six registers on the fence release path puts the throttle low
        in a+6 and the first dispatch in a+7, with no margin.
@@ -132,15 +135,16 @@ The interface decisions taken after the plan were reviewed in the same way.
      - high
      - The top counts free entries per bank and lowers ready while any bank
        has fewer than four.
-     - +test=limits (one bank filled with its drain port not ready, no store
-       lost)
+     - +test=limits (one bank filled with its drain port not ready, also
+       behind pairs that end in it, no store lost), planted fault
+       ``fault_full_bank_accepts``
    * - 2
      - With a ready signal per port, port 1 can be taken while port 0 waits,
        so a younger store overtakes an older one.
      - high
      - One registered ready drives both ``commitN_ready``.
      - +test=ordering, with the assertion in every run that the two ready
-       outputs are equal
+       outputs are equal, planted fault ``fault_commit_ready_split``
    * - 3
      - An operation squashed after dispatch never commits, so every later
        commit is matched to the wrong epoch.
