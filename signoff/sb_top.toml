@@ -94,3 +94,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_commit_ready_split.patch"
 fails = "bench"
+
+# Second review, case 4: a fence or atomic reserve holds its class for ever
+[[fault]]
+patch = "tests/cases/fault_reserve_holds_class.patch"
+fails = "bench"
