@@ -162,7 +162,8 @@ The interface decisions taken after the plan were reviewed in the same way.
        bits were low, by the most that four slots of them can take, and
        reserves are capped at 92 stores, 4 fences and 4 atomics.
      - +test=limits (reserves at their ceilings, fences and atomics still
-       dispatch)
+       dispatch), with the throttle checked against the reference model in
+       every run, planted fault ``fault_reserve_holds_class``
    * - 5
      - A reply sent by a node meets a flit being forwarded through it, and
        one of them is lost.
