@@ -23,32 +23,44 @@ four times, one per L1 bank.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 22 14 34
+   :widths: 16 11 16 11 11 11 24
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - Synthesized
+     - Finished
      - Macros
    * - Bank partition
      - ``sb_bank``
      - ``u_bank0`` to ``u_bank3``
      - 24,000 each
+     - 15,432
+     - 22,083
      - two ``fakeregfile_64x64`` (``u_data_lo`` for data bits 63:0,
        ``u_data_hi`` for bits 127:64), each behind ``sb_data_ram``
    * - Credit manager partition
      - ``sb_credit``
      - ``u_credit``
      - 20,000
+     - 19,881
+     - 27,765
      - none
    * - Top
      - ``sb_top``
      -
      - 10,000 of its own
+     - 3,588
+     - 11,549
      - four ``sb_bank`` and one ``sb_credit``
 
-The whole design is planned at about 126,000 placed cells and eight SRAMs.
-The cell counts are estimates until the first synthesis.
+The whole design was planned at about 126,000 placed cells and eight SRAMs.
+The built sizes are the sign-off command's counts (synthesized cells with the
+scan registers, and placed cells without taps and fill) from the clean
+rebuild of runs 70 to 72. The finished layouts hold 127,646 cells in all. The
+top's own logic is smaller than estimated, about a third of it. It was not
+padded, because every cell must serve the function.
 
 The number of entries in each bank (``BANK_ENTRIES`` in ``sb_pkg``) is the
 sizing parameter. It may lie between 32 and 64 without changing any rate. It

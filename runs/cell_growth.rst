@@ -181,3 +181,116 @@ The partitions now run global placement with ``-keep_resize_below_overflow
 0``, which keeps its timing weights and leaves the netlist to slew repair and
 to timing repair after the tree. The top keeps its buffering. The outlines
 stay as they are, because the cell area is within 1% of the signed-off one.
+
+Rebuilt base
+------------
+
+``make signoff SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record`` on a fresh clone
+rebuilt every level with the change and gave SIGNOFF PASS on all three
+(runs 70 to 72). The layouts were byte for byte those of the working build.
+
+.. list-table:: Base before and after, from the sign-off command's figures
+   :header-rows: 1
+
+   * - Figure
+     - Bank, before
+     - Bank, after
+     - Credit manager, before
+     - Credit manager, after
+     - Top, before
+     - Top, after
+   * - Placed cells
+     - 23,461
+     - 22,083
+     - 30,848
+     - 27,765
+     - 11,610
+     - 11,549
+   * - Cell area (um2)
+     - 3,507
+     - 3,481
+     - 3,909
+     - 3,883
+     - 1,445
+     - 1,417
+   * - Utilization
+     - 53.47%
+     - 53.12%
+     - 58.70%
+     - 58.31%
+     -
+     -
+   * - Power at TT (mW)
+     - 14.89
+     - 14.91
+     - 3.217
+     - 3.217
+     - 66.96
+     - 66.85
+   * - Setup at SS (ps)
+     - +181.1
+     - +185.1
+     - +93.4
+     - +92.6
+     - +64.0
+     - +55.1
+   * - Hold at FF (ps)
+     - +13.6
+     - +11.0
+     - +9.5
+     - +9.3
+     - +9.9
+     - +9.0
+   * - Worst slew (ps)
+     - 77.0
+     - 77.2
+     - 59.7
+     - 62.3
+     - 68.0
+     - 66.9
+
+The bank's power includes its two SRAMs at 1.5 mW each as the
+specification states them, and the top's includes every partition. The
+finished design now holds 127,646 placed cells (four banks, the credit
+manager and the top), against 136,302 before and the estimate of about
+126,000. At placement it holds 117,039. Placement's buffering that no limit
+needed is gone, and what is left serves the slew limit with its margin
+(bank 3,086 cells, credit manager 6,113), setup (1,938 and 1,516) and
+hold (942 and 190). Leakage rose by 0.1% in the bank and fell by 12% in the
+credit manager.
+
+Census of the rebuilt partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bank
+     - Credit manager
+   * - Synthesis, scan registers included
+     - 15,432
+     - 19,881
+   * - Port buffers
+     - 439
+     - 188
+   * - Synthesis buffers removed, ties added
+     - -9
+     - -2
+   * - Slew repair at placement (25% margin)
+     - 3,796
+     - 6,807
+   * - Clock tree
+     - 325
+     - 210
+   * - Hold repair after the tree
+     - 771
+     - 185
+   * - Timing and slew repair after the tree, net
+     - 1,158
+     - 464
+   * - Repair on routes (hold and slew)
+     - 171
+     - 32
+   * - Finished
+     - 22,083
+     - 27,765

@@ -68,3 +68,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 67,sb_credit,route,81.1,0.0,8.5,,,3907,"variants of the signed-off floorplan at three threads: placement's own buffering off gave 27,765 cells against 30,848 (B); slack given back for area (C) +25.9 ps; no timing weights (D) +40.3 ps; slew to 80 ps (E) 26,037 cells",cell_growth.rst
 68,sb_bank,route,172.6,0.0,12.6,,,3984,"placement's own buffering off: 22,085 cells against 23,463; with slew repaired to 80 ps 20,304",cell_growth.rst
 69,sb_top,route,-7.4,-18.4,7.8,,,38304,"placement's own buffering off at the top: 12,263 cells against 11,615 and setup missed at global route; the top keeps it",cell_growth.rst
+70,sb_bank,make signoff from a clean checkout,185.1,0.0,11.0,,0,3481,"SIGNOFF PASS: 28 passed; figures recorded; 22,083 placed cells; slew 77.2 ps; IR 0.65%",cell_growth.rst
+71,sb_credit,make signoff from a clean checkout,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 27 passed; figures recorded; 27,765 placed cells; slew 62.3 ps; IR 0.17%",cell_growth.rst
+72,sb_top,make signoff from a clean checkout,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 29 passed; figures recorded; 11,549 placed cells; slew 66.9 ps; IR 0.29%; levels read runs 70 and 71",cell_growth.rst
+73,all,project checks of the same run,54.5,0.0,9.3,,,,"scan shift of 48 chains; four-state run; flat timing (setup SS +54.5 ps; hold FF +9.3 ps); every target met; make signoff exit 0 after 118 minutes at four jobs",cell_growth.rst
