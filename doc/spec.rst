@@ -970,7 +970,7 @@ the banks by soft placement blockages, so that only repeaters stand there.
      - 10.8
    * - Credit manager
      - 107 x 43
-     - 155.52 x 43.2
+     - 155.088 x 43.2
    * - North-west region
      - 199 x 43
      - 162.43 x 54.0
@@ -979,7 +979,7 @@ the banks by soft placement blockages, so that only repeaters stand there.
      - 10.368
 
 The finished partitions of the last sign-off run from a clean checkout
-(runs 62 and 63 of the run table) are drawn below, first the bank with its two
+(runs 70 and 71 of the run table) are drawn below, first the bank with its two
 SRAMs on the east side, then the credit manager.
 
 .. image:: images/sb_bank_layout.png
