@@ -1,0 +1,9 @@
+# Bank partition constraints, ECO revision
+
+source constraints/sb_bank.sdc
+
+# Core clock
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Limits
+set_max_transition 65 [current_design]
