@@ -23,6 +23,7 @@ all: $(foreach level,$(LEVELS),place-$(level))
 include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Kit views at the slow corner
 SS_LIBS := $(foreach vt,RVT LVT SLVT,\

@@ -1,0 +1,117 @@
+===================
+Hold and slew ECO
+===================
+
+The ECO revision of Chimney-SB raises the hold uncertainty of every clock from 5 to 10 ps
+and lowers the max transition from 80 to 65 ps. The change follows fast-corner hold escapes
+near the SRAMs on the previous core's silicon. The base revision tapes out unchanged, and both
+revisions are delivered.
+
+The ECO changes no function. It has no RTL or testbench patch, and the netlist of each level is
+proved equal to the base's routed netlist. Only cells are added or resized on the base's routed
+databases. The function, the clock tree's topology, the macros and the pins stay as they are, and
+at most 2% of a level's placed cells may move.
+
+Building it
+===========
+
+The ECO starts from the finished base levels and the parasitics of their sign-off runs, so run
+``make signoff`` first. Then run:
+
+.. code-block:: sh
+
+   make eco
+
+This runs the ECO of both partitions, writes their abstracts and timing views from the ECO
+layouts (one corner a session, with the base's view script), and then runs the top's ECO on those
+views. ``make eco-sb_credit``, ``make eco-sb_bank`` and ``make eco-sb_top`` run one level, and
+``make eco-abstract-LEVEL`` writes that level's views as well. The base's finished files are read
+by content and are never rebuilt by these targets, so a changed base must be rebuilt by its own
+targets first.
+
+Each level is signed off with its own configuration:
+
+.. code-block:: sh
+
+   signoff run signoff/sb_credit_eco.toml -j 6 --out build/signoff/sb_credit_eco
+
+Sign off both partitions before the top, whose configuration reads their runs.
+
+Files
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``constraints/LEVEL_eco.sdc``
+     - the base's constraints with the hold uncertainty and max transition of the ECO
+   * - ``flow/lib/eco.tcl``
+     - the ECO round, shared by every level
+   * - ``flow/LEVEL/eco.tcl``
+     - the margins of each level, and at the top the ECO partitions' views
+   * - ``eco/eco.mk``
+     - the make rules, included by the Makefile
+   * - ``signoff/LEVEL_eco.toml``
+     - sign-off of each ECO level, with a ``[frozen]`` table against the base's routed layout
+   * - ``signoff/LEVEL_eco.limits.toml``
+     - the base's locked limits with the ECO's hold uncertainty and max transition
+
+The ECO writes ``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` of each level to
+``build/LEVEL_eco/``, beside its timing reports before the repair, after the repair and after
+routing (``eco_before.timing.rpt``, ``eco_repair.timing.rpt``, ``eco_final.timing.rpt``). For the
+bank, ``sram_hold.rpt`` gives the worst hold slack at the fast corner into and out of every pin
+group of both SRAMs, before and after the ECO.
+
+The round
+=========
+
+Each level gets one round on its base routed database, timed with the base's sign-off parasitics
+at the slow and fast corners and with the ECO constraints:
+
+#. Clock nets that miss 65 ps get a stronger driver of the same kind in place (a larger size
+   first, then a faster threshold voltage). No clock buffer is added or removed.
+#. ``repair_design`` mends slew and capacitance on the other nets.
+#. ``repair_timing -hold`` pads hold, and ``repair_timing -setup`` follows only where that leaves
+   setup under its margin.
+#. Unchanged cells are returned to their base places and locked while the new and resized cells
+   are legalized.
+#. Nets whose pins changed or moved lose their wires, and the global and detailed routes are
+   updated.
+
+The round stops with an error if the repair leaves hold, setup, slew or capacitance missed or the
+hold buffers at 8% of the cell area or more, if it changes a clock net or resizes a clock buffer
+of its own, or if more than 2% of the cells move. The routed level is timed again on extracted
+wires and must meet the same limits.
+
+Margins
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Margin
+     - ``sb_bank``
+     - ``sb_credit``
+     - ``sb_top``
+   * - Hold, ps above the 10 ps uncertainty
+     - 15
+     - 10
+     - 10
+   * - Setup, ps
+     - 10
+     - 10
+     - 10
+   * - Slew and capacitance, % of the limit
+     - 10
+     - 10
+     - 10
+
+The hold margins are the base's. Flat timing across the levels reads a block's hold a few
+picoseconds worse than the block alone, and the bank's commit input registers needed 15 ps. The
+slew margin of 10% (58.5 ps) covers the rerouted nets, whose wires differ from the estimate. A
+clock net is resized only where it misses 65 ps itself, because its sign-off parasitics are
+exact until it is rerouted.

@@ -1,0 +1,38 @@
+# ECO revision: hold uncertainty 10 ps and max transition 65 ps on the base's routed levels
+
+.PHONY: eco $(foreach level,$(LEVELS),eco-$(level) eco-abstract-$(level))
+
+eco: eco-sb_top $(foreach level,$(LEVELS),eco-abstract-$(level))
+
+# The base's finished files are taken by content and are no prerequisites, so that the ECO never
+# starts a rebuild of the base. Build the base and its sign-off first (make signoff).
+base_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef
+eco_scripts = flow/lib/common.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+  constraints/$(1).sdc constraints/$(1)_eco.sdc $(LAYOUT_HOOKS)
+
+# The top's ECO reads the ECO partitions' views and layouts
+eco_views = $(BUILD)/$(1)_eco/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)_eco/$(1)_$(corner).lib)
+eco_blocks_sb_top = $(foreach part,$(PARTITIONS),$(call eco_views,$(part)) $(BUILD)/$(part)_eco/final.gds)
+
+define eco_rules
+$(BUILD)/$(1)_eco/eco.md5: $(eco_blocks_$(1)) FORCE
+	$$(call stamp,$(call base_inputs,$(1)) $(call eco_scripts,$(1)) $(eco_blocks_$(1)))
+
+$(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.v $(BUILD)/$(1)_eco/final.gds &: $(BUILD)/$(1)_eco/eco.md5
+	@echo "ECO of $(1)"
+	$$(call run_layout,$(1)_eco,eco.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco BASE_DIR=$(BUILD)/$(1) \
+	  BASE_PARASITICS=$(BUILD)/signoff/$(1)/parasitics)
+	@grep "^eco" $(BUILD)/$(1)_eco/eco.log
+
+# Views of the ECO level, one corner a session, from the base's view script
+$(call eco_views,$(1)) &: $(BUILD)/$(1)_eco/final.odb flow/lib/abstract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS)
+	@echo "views of $(1) from its ECO layout"
+	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=slow VIEW_STAGE=final)
+	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=typical VIEW_STAGE=final)
+	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=fast VIEW_STAGE=final)
+
+eco-$(1): $(BUILD)/$(1)_eco/final.odb
+eco-abstract-$(1): $(BUILD)/$(1)_eco/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
