@@ -72,7 +72,8 @@ Each level gets one round on its base routed database, timed with the base's sig
 at the slow and fast corners and with the ECO constraints:
 
 #. Clock nets that miss 65 ps get a stronger driver of the same kind in place (a larger size
-   first, then a faster threshold voltage). No clock buffer is added or removed.
+   first, then a faster threshold voltage), and only one that fits at the driver's origin. No
+   clock buffer is added, removed or moved.
 #. ``repair_design`` mends slew and capacitance on the other nets.
 #. ``repair_timing -hold`` pads hold, and ``repair_timing -setup`` follows only where that leaves
    setup under its margin.
@@ -83,8 +84,10 @@ at the slow and fast corners and with the ECO constraints:
 
 The round stops with an error if the repair leaves hold, setup, slew or capacitance missed or the
 hold buffers at 8% of the cell area or more, if it changes a clock net or resizes a clock buffer
-of its own, or if more than 2% of the cells move. The routed level is timed again on extracted
-wires and must meet the same limits.
+of its own, or if more than 2% of the cells move. The routed level is timed again on the flow's
+extraction for comparison. That extraction reads slew higher than the sign-off parasitics (66.7
+ps against 56.5 ps on an untouched wire of the top), so the ECO sign-off run judges the routed
+level.
 
 Margins
 =======
@@ -114,4 +117,6 @@ The hold margins are the base's. Flat timing across the levels reads a block's h
 picoseconds worse than the block alone, and the bank's commit input registers needed 15 ps. The
 slew margin of 10% (58.5 ps) covers the rerouted nets, whose wires differ from the estimate. A
 clock net is resized only where it misses 65 ps itself, because its sign-off parasitics are
-exact until it is rerouted.
+exact. A larger clock driver must leave the same 10%, because its net is routed again. A driver
+of another threshold voltage keeps its pins and wire, so it must leave only 2% (63.7 ps) for the
+difference between the timers.
