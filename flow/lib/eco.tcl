@@ -135,6 +135,7 @@ foreach net [$db_block getNets] {
 }
 puts "eco: [dict size $start_cells] cells, [dict size $start_nets] routed nets, [dict size $clock_nets] clock nets"
 
+# Open the routes for edits, without fillers
 remove_fillers
 global_route -start_incremental
 
@@ -345,6 +346,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set nets [regexp -all -inline {net\s+(\S+)} $message]
     puts "eco: route stopped on a pin without access: $message"
+    if {[llength $nets] == 0} {
+      error "eco: no net named in the router's message"
+    }
     foreach {match net_name} $nets {
       set net [$db_block findNet $net_name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -383,6 +387,7 @@ set after [report_round final]
 if {$sram_master ne ""} {
   set sram_after [sram_hold]
   set channel [open $build/sram_hold.rpt w]
+  puts $channel "Hold slack at the fast corner with the ECO constraints, before the ECO on the sign-off parasitics and after it on the flow's extraction\n"
   puts $channel [format "%-22s %-14s %10s %10s  %s" SRAM pins "before ps" "after ps" "worst endpoint after"]
   foreach row_before $sram_before row_after $sram_after {
     lassign $row_after sram group slack endpoint
