@@ -65,3 +65,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 64,sb_top,make signoff from a clean checkout,64.0,0.0,9.9,,0,1445,SIGNOFF PASS: 29 passed; figures recorded; slew 68.0 ps; IR 0.29%; levels read runs 62 and 63,clean_signoff.rst
 65,all,project checks of the same run,22.7,0.0,7.3,,,,scan shift of 48 chains; four-state run; flat timing (setup SS +22.7 ps; hold FF +7.3 ps); every target met; make signoff exit 0 after 75 minutes,clean_signoff.rst
 66,all,make handoff on the same build,,,,,,,views of every level written in 28 s: GDS; LEF; Liberty at SS TT FF; netlist; SPEF at SS TT FF; SDC,clean_signoff.rst
+67,sb_credit_eco,ECO sign-off,93.4,0.0,10.2,,0,3917,SIGNOFF FAIL on record alone: no rows for the new configuration,eco_rounds.rst
+68,sb_credit_eco,ECO sign-off with --record,93.4,0.0,10.2,,0,3917,SIGNOFF PASS: 28 passed; figures recorded; slew 59.7 ps; 82 cells added; 52 resized; 36 moved; hold buffers 0.64%,eco_rounds.rst
+69,sb_bank_eco,ECO sign-off with --record,155.2,0.0,13.2,,0,3581,SIGNOFF PASS: 29 passed; figures recorded; slew 56.1 ps; 973 cells added; 108 resized; 55 moved; hold buffers 4.66%,eco_rounds.rst

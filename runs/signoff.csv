@@ -13,6 +13,21 @@ sb_bank,setup_slack_ns,0.181084
 sb_bank,synth_cells,15432
 sb_bank,timed_endpoints,19800
 sb_bank,wire_length_um,106146
+sb_bank_eco,bench_commit_per_cycle,2
+sb_bank_eco,bench_drain_per_cycle,4
+sb_bank_eco,cell_area_um2,3580.88
+sb_bank_eco,cells_moved_pct,0.225096
+sb_bank_eco,core_area_um2,7498.55
+sb_bank_eco,die_area_um2,7498.55
+sb_bank_eco,excepted_endpoints,0
+sb_bank_eco,exceptions,2
+sb_bank_eco,hold_slack_ns,0.013246
+sb_bank_eco,period_ns,1.25
+sb_bank_eco,power_mw,14.9049
+sb_bank_eco,setup_slack_ns,0.155198
+sb_bank_eco,synth_cells,23461
+sb_bank_eco,timed_endpoints,19800
+sb_bank_eco,wire_length_um,106835
 sb_credit,bench_commit_per_cycle,2
 sb_credit,bench_drain_per_cycle,4
 sb_credit,cell_area_um2,3909.39
@@ -27,6 +42,21 @@ sb_credit,setup_slack_ns,0.093362
 sb_credit,synth_cells,19881
 sb_credit,timed_endpoints,13812
 sb_credit,wire_length_um,127034
+sb_credit_eco,bench_commit_per_cycle,2
+sb_credit_eco,bench_drain_per_cycle,4
+sb_credit_eco,cell_area_um2,3916.83
+sb_credit_eco,cells_moved_pct,0.116392
+sb_credit_eco,core_area_um2,6699.8
+sb_credit_eco,die_area_um2,6699.8
+sb_credit_eco,excepted_endpoints,0
+sb_credit_eco,exceptions,2
+sb_credit_eco,hold_slack_ns,0.01018
+sb_credit_eco,period_ns,1.25
+sb_credit_eco,power_mw,3.21938
+sb_credit_eco,setup_slack_ns,0.093395
+sb_credit_eco,synth_cells,30848
+sb_credit_eco,timed_endpoints,13812
+sb_credit_eco,wire_length_um,127159
 sb_top,bench_commit_per_cycle,2
 sb_top,bench_drain_per_cycle,4
 sb_top,cell_area_um2,1444.97

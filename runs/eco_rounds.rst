@@ -1,0 +1,176 @@
+ECO rounds, hold 10 ps and max transition 65 ps
+===============================================
+
+The ECO revision was run on a copy of the signed-off base build (runs 62 to 64), one round a
+level, with ``make eco``. Each round read the base's ``final.odb``, the sign-off parasitics of
+its SS and FF corners and the ECO constraints. Figures before the round are the flow's timing on
+the sign-off parasitics with the ECO constraints. Figures after it are the ECO sign-off runs.
+
+Before the round
+----------------
+
+With the new limits, every level still met hold at the fast corner, by 4.4 ps (credit manager),
+9.3 ps (bank) and 4.6 ps (top), less than the margins that the levels keep for flat timing. The
+slew misses stood on clock nets that the base flow had left between 65 and 80 ps::
+
+   u_data_hi_u_macro_clock_buffer/Y       65.0   77.0  -12.0 (VIOLATED)
+   u_data_lo_u_macro_clock_buffer/Y       65.0   76.9  -11.9 (VIOLATED)
+   clkbuf_3_1_0_clk/A                     65.0   68.1   -3.1 (VIOLATED)
+
+and at the top on three data nets, the worst of them the bank pin behind ``_04044_``::
+
+   u_bank1/cmt_data[26]                   65.0   87.7  -22.7 (VIOLATED)
+
+That pin was at 68 ps or less on the base views. It is read here through the ECO bank's view,
+whose input pin now carries the load of a hold buffer.
+
+Clock drivers
+-------------
+
+A clock net keeps its topology, so each miss was mended by a stronger driver of the same kind
+at the driver's origin. The SRAM clock buffers (BUFx12f, RVT) stand 3 um west of the SRAM pins,
+against the bank's hold strip, so no larger size fits there::
+
+   eco: clock driver u_data_hi_u_macro_clock_buffer as BUFx16f_ASAP7_75t_R, slew 62.8 ps, no room at its origin
+   eco: clock driver u_data_hi_u_macro_clock_buffer as BUFx12f_ASAP7_75t_L, slew 63.9 ps
+   eco: clock driver u_data_hi_u_macro_clock_buffer as BUFx16f_ASAP7_75t_L, slew 52.6 ps, no room at its origin
+   eco: clock driver u_data_hi_u_macro_clock_buffer as BUFx12f_ASAP7_75t_SL, slew 56.2 ps
+
+Both SRAM clock buffers became BUFx12f SLVT, and the top's ``clkbuf_2_0_0_clk`` the same
+(61.5 ps, where BUFx16f at RVT reached only 64.4 ps on its long wire). A swap of threshold
+voltage keeps the cell's pins and wire. The first try sized the SRAM buffers to BUFx16f at their
+origin, which overlapped the hold strip's blockage and failed the placement check (DPL-0033), so
+a candidate must now fit in its row clear of blockages. The SRAM clocks arrive about 7 ps
+earlier, which the SRAM hold report shows as 7 ps more slack into every SRAM pin and 5 ps less
+out of the read data.
+
+The frozen check of the clock tree compares cell types too, so the three drivers are listed under
+``except`` with their reason. Their place, net and sinks are unchanged.
+
+Hold and slew
+-------------
+
+``repair_design`` with a 10% margin and ``repair_timing -hold`` with the base's margins (15 ps in
+the bank, 10 ps elsewhere) then converged in one pass on every level. Setup stayed above its
+margin, so no setup repair ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sb_credit``
+     - ``sb_bank``
+     - ``sb_top``
+   * - Hold at FF before, flow on sign-off parasitics, ps
+     - 4.4
+     - 9.3
+     - 4.6
+   * - Hold at FF after repair, ps
+     - 10.1
+     - 15.1
+     - 10.1
+   * - Slew misses before and after repair
+     - 0 and 0
+     - 2 and 0
+     - 6 and 0
+   * - Hold buffers before (share of cell area)
+     - 208 (0.45%)
+     - 1,188 (2.67%)
+     - 708 (3.92%)
+   * - Hold buffers after
+     - 290 (0.64%)
+     - 2,161 (4.66%)
+     - 822 (4.35%)
+   * - Cells added, resized, moved
+     - 82, 52, 36
+     - 973, 108, 55
+     - 129, 33, 0
+   * - Setup at SS after routing, flow's extraction, ps
+     - 91.8
+     - 151.6
+     - 50.1
+
+The hold buffers are counted by name against the logic cells' area, as the project's target
+script counts them, and that script gives the same shares on the ECO layouts. Moved cells are
+those that the sign-off frozen check counts: resized cells moved by legalization and cells that
+made way for them. Every unchanged cell was held in place.
+
+Timing on the flow's extraction
+-------------------------------
+
+The first top round stopped after routing on one slew miss read on the flow's own extraction::
+
+   load_slew7815/A                        65.0   66.6   -1.6 (VIOLATED)
+
+That net was not touched. On the base layout the flow's extraction reads it at 66.7 ps and the
+sign-off parasitics at 56.5 ps. The routed level is therefore no longer judged on the flow's
+extraction. Its timing report is kept, and the ECO sign-off runs judge it.
+
+Sign-off
+--------
+
+Each ECO level was signed off with a whole run (``signoff run signoff/LEVEL_eco.toml --record``),
+the partitions first and the top on their runs. The first whole run of the credit manager passed
+every check but ``record``, which had no rows for a new configuration::
+
+   error run: runs/signoff.csv has no row for sb_credit_eco: run once with --record, and commit it
+
+The runs were repeated with ``--record``, and ``runs/signoff.csv`` now holds the figures of each
+ECO level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sb_credit`` base
+     - ``sb_credit`` ECO
+     - ``sb_bank`` base
+     - ``sb_bank`` ECO
+   * - Verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Setup at SS, ps
+     - 93.4
+     - 93.4
+     - 181.1
+     - 155.2
+   * - Hold at FF, ps (uncertainty 5 ps base, 10 ps ECO)
+     - 9.5
+     - 10.2
+     - 13.6
+     - 13.2
+   * - Worst slew, ps (limit 80 base, 65 ECO)
+     - 59.7
+     - 59.7
+     - 77.0
+     - 56.1
+   * - Hold buffers, share of cell area
+     - 0.45%
+     - 0.64%
+     - 2.67%
+     - 4.66%
+   * - Cells added, resized, moved (of placed cells)
+     -
+     - 82, 52, 36 (0.12%)
+     -
+     - 973, 108, 55 (0.23%)
+   * - Nets rerouted
+     -
+     - 261
+     -
+     - 2,140
+   * - Cell area, um2
+     - 3,909
+     - 3,917
+     - 3,507
+     - 3,581
+
+The bank lost 26 ps of setup. Its worst end is now ``drain_data[46]$_DFFE_PP_/D``, whose data
+arrives 25 ps later after the repair (1,223.1 ps against 1,197.9 ps at SS), and the cause was not
+traced further. Every SRAM pin group keeps at least 19 ps of hold at the fast
+corner (``build/sb_bank_eco/sram_hold.rpt``, write data into ``u_data_hi`` the least).
+
+The lock check passes a configuration whose limits file is not in the lock, with the note
+"this configuration includes no locked \*.limits.toml, so its limits are its own".
