@@ -72,3 +72,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 71,sb_credit,make signoff from a clean checkout,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 27 passed; figures recorded; 27,765 placed cells; slew 62.3 ps; IR 0.17%",cell_growth.rst
 72,sb_top,make signoff from a clean checkout,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 29 passed; figures recorded; 11,549 placed cells; slew 66.9 ps; IR 0.29%; levels read runs 70 and 71",cell_growth.rst
 73,all,project checks of the same run,54.5,0.0,9.3,,,,"scan shift of 48 chains; four-state run; flat timing (setup SS +54.5 ps; hold FF +9.3 ps); every target met; make signoff exit 0 after 118 minutes at four jobs",cell_growth.rst
+74,sb_credit_eco,ECO sign-off,93.4,0.0,10.2,,0,3917,SIGNOFF FAIL on record alone: no rows for the new configuration; on the base of runs 62 to 64,eco_rounds.rst
+75,sb_credit_eco,ECO sign-off with --record,93.4,0.0,10.2,,0,3917,SIGNOFF PASS: 28 passed; figures recorded; slew 59.7 ps; 82 cells added; 52 resized; 36 moved; hold buffers 0.64%; on the base of runs 62 to 64,eco_rounds.rst
+76,sb_bank_eco,ECO sign-off with --record,155.2,0.0,13.2,,0,3581,SIGNOFF PASS: 29 passed; figures recorded; slew 56.1 ps; 973 cells added; 108 resized; 55 moved; hold buffers 4.66%; on the base of runs 62 to 64,eco_rounds.rst
