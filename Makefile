@@ -202,8 +202,9 @@ ci: ci-signoff ci-flow early
 
 # Full sign-off of every level, partitions first, with the top built on the finished partitions
 # Each level gets a whole run in build/signoff/LEVEL, where the top's check of its levels and the
-# project checks read it. The partitions run side by side and the top after them. Every level is
-# run, and the target fails at the end if any run failed. After a change that moves the recorded
+# project checks read it. The partitions run side by side and the top after them. The ECO revision
+# follows on the base's routed levels and their parasitics, with its own runs and checks. Every
+# level is run, and the target fails at the end if any run failed. After a change that moves the recorded
 # figures, make signoff SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_JOBS := 6
 SIGNOFF_ARGS ?=
@@ -222,27 +223,36 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$$level/signoff.log; \
 	done; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-project-checks || status=1; \
 	exit $$status
 
-# Hand-off views of the base revision, from the finished levels and their sign-off runs
-HANDOFF := $(BUILD)/handoff/base
+# Hand-off views of both revisions, from the finished levels and their sign-off runs
+# $(1) revision, $(2) suffix of its build folders and sign-off runs, $(3) its constraints
+define handoff_level
+	out=$(BUILD)/handoff/$(1)/$$level; rm -rf $$out; mkdir -p $$out; \
+	cp $(BUILD)/$${level}$(2)/final.gds $$out/$$level.gds; \
+	cp $(BUILD)/$${level}$(2)/final.v $$out/$$level.v; \
+	$(3) > $$out/$$level.sdc; \
+	for view in $${level}_ss.lib $${level}_tt.lib $${level}_ff.lib $$level.lef; do \
+	  cp $(BUILD)/$${level}$(2)/$$view $$out/ || exit 1; \
+	done; \
+	for spef in $(BUILD)/signoff/$${level}$(2)/parasitics/*.spef; do \
+	  test -f $$spef || { echo "handoff: no parasitics of $${level}$(2); run make signoff first"; exit 1; }; \
+	  cp $$spef $$out/$$level.$$(basename $$spef); \
+	done; \
+	echo "handoff: $$out"; ls $$out
+endef
 
-handoff: $(foreach level,$(LEVELS),finish-$(level)) $(foreach level,$(LEVELS),abstract-$(level))
+# Every view comes from a finished layout, and the top from the finished partitions' views, as
+# make signoff builds them. The ECO's constraints are written out whole, the base's with the two
+# changed values after them.
+handoff:
+	$(MAKE) VIEW_STAGE=final $(foreach level,$(LEVELS),finish-$(level) abstract-$(level)) eco
 	@for level in $(LEVELS); do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final.gds $$out/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $$out/$$level.v; \
-	  cp constraints/$$level.sdc $$out/$$level.sdc; \
-	  for corner in ss tt ff; do \
-	    test ! -f $(BUILD)/$$level/$${level}_$$corner.lib || cp $(BUILD)/$$level/$${level}_$$corner.lib $$out/; \
-	  done; \
-	  test ! -f $(BUILD)/$$level/$$level.lef || cp $(BUILD)/$$level/$$level.lef $$out/; \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    test -f $$spef || { echo "handoff: no parasitics of $$level; run make signoff first"; exit 1; }; \
-	    cp $$spef $$out/$$level.$$(basename $$spef); \
-	  done; \
-	  echo "handoff: $$out"; ls $$out; \
+	  $(call handoff_level,base,,cat constraints/$$level.sdc); \
+	  $(call handoff_level,eco,_eco,{ cat constraints/$$level.sdc; grep -v "^source constraints/" constraints/$${level}_eco.sdc; }); \
 	done
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) $(addsuffix _eco,$(LEVELS)))

@@ -1,6 +1,6 @@
 # ECO revision: hold uncertainty 10 ps and max transition 65 ps on the base's routed levels
 
-.PHONY: eco $(foreach level,$(LEVELS),eco-$(level) eco-abstract-$(level))
+.PHONY: eco eco-signoff eco-project-checks $(foreach level,$(LEVELS),eco-$(level) eco-abstract-$(level))
 
 eco: eco-sb_top $(foreach level,$(LEVELS),eco-abstract-$(level))
 
@@ -36,3 +36,43 @@ eco-abstract-$(1): $(BUILD)/$(1)_eco/$(1).lef
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Sign-off of the ECO levels, partitions side by side and then the top on their runs
+eco-signoff: eco
+	@status=0; pids=""; \
+	for level in $(PARTITIONS); do \
+	  echo "sign-off of $${level}_eco"; \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/$${level}_eco/signoff.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "sign-off of sb_top_eco"; \
+	signoff run signoff/sb_top_eco.toml -j $$(( 2 * $(SIGNOFF_JOBS) )) $(SIGNOFF_ARGS) > $(BUILD)/sb_top_eco/signoff.log 2>&1 || status=1; \
+	for level in $(LEVELS); do \
+	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$${level}_eco/signoff.log; \
+	done; \
+	exit $$status
+
+# Project checks of the ECO levels
+# The checks read a level's files under build/LEVEL and build/signoff/LEVEL, so they run on a
+# folder of links to the ECO levels, with the ECO's constraints for flat timing.
+ECO_CHECKS := $(BUILD)/checks/eco
+
+eco-project-checks:
+	@rm -rf $(ECO_CHECKS)/levels && mkdir -p $(ECO_CHECKS)/levels/signoff
+	@for level in $(LEVELS); do \
+	  ln -s $(abspath $(BUILD))/$${level}_eco $(ECO_CHECKS)/levels/$$level; \
+	  ln -s $(abspath $(BUILD))/signoff/$${level}_eco $(ECO_CHECKS)/levels/signoff/$$level; \
+	done
+	@status=0; \
+	echo "== ECO scan-shift"; \
+	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS) $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(BUILD)/$(level)_eco/final.v) \
+	  || { echo "== ECO scan-shift FAILED"; status=1; }; \
+	echo "== ECO flat-timing"; \
+	$(MAKE) --no-print-directory flat-timing BUILD=$(ECO_CHECKS)/levels CHECKS=$(ECO_CHECKS) FLAT_SDC=constraints/sb_top_eco.sdc \
+	  || { echo "== ECO flat-timing FAILED"; status=1; }; \
+	echo "== ECO measure-targets"; \
+	$(MAKE) --no-print-directory measure-targets BUILD=$(ECO_CHECKS)/levels CHECKS=$(ECO_CHECKS) \
+	  || { echo "== ECO measure-targets FAILED"; status=1; }; \
+	echo "== ECO figures"; \
+	$(PYTHON) scripts/eco_figures.py --build $(BUILD) || { echo "== ECO figures FAILED"; status=1; }; \
+	exit $$status

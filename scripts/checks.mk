@@ -75,12 +75,13 @@ fourstate:
 
 # Flat timing of the top over the partitions' netlists and parasitics, one session a mode and corner
 FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
+FLAT_SDC ?= constraints/sb_top.sdc
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@echo "flat timing: $(FLAT_RUNS), $(CHECK_JOBS) at a time"
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(CHECK_JOBS) -I RUN sh -c \
-	  'run=RUN; SIGNOFF_MODE=$${run%_*} SIGNOFF_CORNER=$${run#*_} BUILD_DIR=$(BUILD) \
+	  'run=RUN; SIGNOFF_MODE=$${run%_*} SIGNOFF_CORNER=$${run#*_} BUILD_DIR=$(BUILD) FLAT_SDC=$(FLAT_SDC) \
 	   sta -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$$run.log 2>&1; \
 	   echo $$? > $(CHECKS)/flat_timing/$$run.status'
 	@status=0; for run in $(FLAT_RUNS); do \

@@ -7,6 +7,10 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build $::env(BUILD_DIR)
 }
 set signoff_dir $build/signoff
+set constraints constraints/sb_top.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set constraints $::env(FLAT_SDC)
+}
 set work_dir $build/checks/flat_timing/$mode/$corner
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set partitions {u_bank0 sb_bank u_bank1 sb_bank u_bank2 sb_bank u_bank3 sb_bank u_credit sb_credit}
@@ -20,7 +24,7 @@ foreach level {sb_bank sb_credit sb_top} {
   lappend parasitics $signoff_dir/$level/parasitics/$corner.spef
 }
 set missing 0
-foreach required [concat $netlists $parasitics constraints/sb_top.sdc] {
+foreach required [concat $netlists $parasitics $constraints] {
   if {![file readable $required]} {
     puts "flat timing: cannot read $required"
     incr missing
@@ -63,7 +67,7 @@ link_design sb_top
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
-read_sdc constraints/sb_top.sdc
+read_sdc $constraints
 # The SRAM has a typical view only, so it takes twice the derate, as in the bank's constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]

@@ -79,9 +79,7 @@ reason = "held while the acknowledge is high, and read only after the synchroniz
 [frozen]
 start = "build/sb_top/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_2_0_0_clk"]
-reason = """the ECO changes no function, clock tree topology, partition or pin; one clock buffer \
-  becomes SLVT in place (same footprint, place and sinks) to bring its net under 65 ps"""
+reason = "the ECO changes no function, clock tree, partition or pin, and only adds and resizes cells"
 
 # Targets of the ECO
 [[goal]]
