@@ -187,11 +187,62 @@ parasitics, and then ``make handoff``.
      - the level's constraints; the environment variable ``SIGNOFF_MODE``
        selects the mode (``func`` or ``shift``)
 
-``make handoff`` writes the base revision's views to
-``build/handoff/base/NAME/``, where NAME is ``sb_top``, ``sb_bank`` or
-``sb_credit``. The views are never committed. The SRAM timing inside them
-comes from a single-corner model of the macro and is an estimate. The ECO
-revision has no views yet.
+``make handoff`` writes the views of both revisions to
+``build/handoff/base/NAME/`` and ``build/handoff/eco/NAME/``, where NAME is
+``sb_top``, ``sb_bank`` or ``sb_credit``. The views are never committed.
+
+Pins and supplies
+-----------------
+
+The top's signal pins are on M4 on the west and east edges (commit, ring,
+register ring reset and test) and on M5 on the north and south edges
+(dispatch, throttle, clock, core reset and drain). Its supply pins ``VDD``
+and ``VSS`` are the M7 straps between the reserved stripes. The reserved
+third of M7 is 20 of every 60 tracks, as stripes 1.28 um wide at a pitch of
+3.84 um over the whole die, and the abstract shows them as obstructions. The
+core's grid must join the M7 straps from M8.
+
+A bank's pins are on M5 on its north and south edges, the credit manager's
+on M4 and M5, and each partition's supply pins are its M6 straps. These views are for the top's own build and are not needed
+to place the block in the core.
+
+Clock latency
+-------------
+
+Inside the block the core clock reaches its registers 427 ps after the
+``clk`` pin at SS, 304 ps at TT and 234 ps at FF, and the ring clock 60, 42
+and 32 ps after ``ring_clk``. The port budgets in the Interface document
+count from that mean arrival. The Liberty views count their arcs from the
+``clk`` pin, so a timer that reads them includes the latency. If you balance
+the core's clock tree by hand, drive the block's ``clk`` pin early by this
+latency, so that the block's registers and the core's share one edge. The
+figures are from the sign-off run of the base top (run 72).
+
+Estimates
+---------
+
+Some figures rest on models that are not the silicon's:
+
+- Every path through an SRAM uses the macro's single typical view at every
+  corner, with a derate of 10%, so SRAM setup and hold are estimates.
+- SRAM power is taken as 1.5 mW a macro, as the specification states it, so
+  the power and IR drop of a bank and of the top are estimates.
+- The top is timed on the partitions' timing views. Flat timing across the
+  levels (``make project-checks``) times the netlists and parasitics of all
+  levels together and checks those views.
+
+Differences between the revisions
+---------------------------------
+
+The ECO revision has the same function, pins, outline, macros and clock
+tree as the base. Its equivalence to the base's routed netlist is proved at
+every level. It is timed with 10 ps of hold uncertainty in place of 5 ps and
+a max transition of 65 ps in place of 80 ps, and it meets both. It holds more
+hold buffers and a few resized cells, and the two SRAM clock buffers of each
+bank are SLVT. Its LEF views match the base's pins, while its Liberty views
+and parasitics differ. Use the base's views with the base revision and the
+ECO's with the ECO revision, because each revision's timing is signed off
+only with its own views. The figures of both are in the README.
 
 Partition port budgets
 ======================

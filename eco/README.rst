@@ -29,13 +29,19 @@ views. ``make eco-sb_credit``, ``make eco-sb_bank`` and ``make eco-sb_top`` run 
 by content and are never rebuilt by these targets, so a changed base must be rebuilt by its own
 targets first.
 
-Each level is signed off with its own configuration:
+``make signoff`` runs all of this after the base's sign-off, then signs off each ECO level with
+its own configuration (``make eco-signoff``: both partitions side by side, then the top on their
+runs) and runs the project checks on the ECO levels (``make eco-project-checks``). Those are the
+scan shift through every chain, flat timing across the levels with the ECO's constraints, the
+targets that the sign-off command does not measure, and a table of the figures of each level
+before and after the ECO (``scripts/eco_figures.py``). To sign off one level by hand:
 
 .. code-block:: sh
 
-   signoff run signoff/sb_credit_eco.toml -j 6 --out build/signoff/sb_credit_eco
+   signoff run signoff/sb_credit_eco.toml -j 6
 
-Sign off both partitions before the top, whose configuration reads their runs.
+Sign off both partitions before the top, whose configuration reads their runs in
+``build/signoff``.
 
 Files
 =====
