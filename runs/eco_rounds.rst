@@ -174,3 +174,13 @@ corner (``build/sb_bank_eco/sram_hold.rpt``, write data into ``u_data_hi`` the l
 
 The lock check passes a configuration whose limits file is not in the lock, with the note
 "this configuration includes no locked \*.limits.toml, so its limits are its own".
+
+Top
+---
+
+The top's whole run read the ECO partitions' views and their runs above. Its timing, frozen,
+equivalence, electrical, clock, crossing, IR, LVS, bench and gate-level checks passed, with hold at
++10.1 ps at FF and the worst slew at 61.8 ps on ``clkbuf_3_1_0_clk/A`` (68.0 ps in the base). The
+frozen check allowed the one clock driver listed under ``except``. At the time of this record the
+routing, DRC and mutant checks were still running, so the top's verdict, the check of its levels,
+its goals and its recorded figures are not yet given here.
