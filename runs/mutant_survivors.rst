@@ -53,3 +53,11 @@ Six survivors are left, and no test at the ports can see them:
 - Credit manager 91 and 107 change the closed bit of an epoch opened in the
   same cycle. No bank can hold a store of it yet, because a store reaches its
   entry at least nine cycles after its dispatch.
+
+At a release only the design's own bench counts (runs 77 to 79). The credit
+manager then keeps a seventh survivor, its mutant 3: bit 13 of
+``write_data[index] | arrival[position]`` in ``rtl/sb_credit_tracker.sv``
+stuck at 1. Its directed bench catches it, and the top's bench does not, so
+that tracker bit is seen only at the unit's ports. No better test of the top
+has been written for it yet. The release bars still hold (28 of 30 and 16 of
+20).
