@@ -570,6 +570,9 @@
     int value;
     logic [47:0] granule;
     int rob;
+    int backlog;
+    int group;
+    int group_first;
 
     phase("reset values");
     ring_expect_read(REG_STORE_RESERVE, 0);
@@ -581,6 +584,40 @@
     ring_expect_read(REG_STATUS, 0);
     ring_expect_read(8'h08, 0);
     ring_expect_read(8'h3f, 0);
+
+    // Run this step first, from the reset state, so that earlier traffic does
+    // not decide where its operations fall. Groups of four, three, two and one
+    // fill every slot position, and every second group has complemented tags.
+    phase("oldest ROB tag of every operation of a full backlog, committed one at a time");
+    backlog = STORE_CREDITS + ATOMIC_CREDITS;
+    commit_enable = 1'b0;
+    max_inflight = backlog;
+    pair_pct = 0;
+    group = 0;
+    group_first = 0;
+    while (group_first < backlog) begin
+      for (int i = group_first; i < group_first + 4 - group % 4 && i < backlog; i++) begin
+        sb_op op = push_op(CLASS_STORE, i % 4, 1'b0);
+        op.rob = group[0] ? ~8'(i) : 8'(i);
+      end
+      group_first += 4 - group % 4;
+      group++;
+      wait_cycles(1);
+    end
+    wait_cycles(12);
+    phase($sformatf("%0d operations held before the first commit", model.uncommitted.size()));
+    while (model.uncommitted.size() > 0 || program_q.size() > 0) begin
+      ring_read(REG_OLDEST_ROB_TAG, value);
+      wait_cycles(1);
+      commit_enable = 1'b1;
+      wait_cycles(1);
+      commit_enable = 1'b0;
+      wait_cycles(8);
+    end
+    commit_enable = 1'b1;
+    max_inflight = 24;
+    pair_pct = 100;
+    wait_idle(400, "full backlog");
 
     phase("writes, clamps and ignored bits");
     ring_write(REG_STORE_RESERVE, 8'h5a);
