@@ -54,10 +54,58 @@ Six survivors are left, and no test at the ports can see them:
   same cycle. No bank can hold a store of it yet, because a store reaches its
   entry at least nine cycles after its dispatch.
 
-At a release only the design's own bench counts (runs 77 to 79). The credit
-manager then keeps a seventh survivor, its mutant 3: bit 13 of
+At a release only the design's own bench counts (runs 77 to 79), and the
+credit manager then kept a seventh survivor, its mutant 3: bit 13 of
 ``write_data[index] | arrival[position]`` in ``rtl/sb_credit_tracker.sv``
-stuck at 1. Its directed bench catches it, and the top's bench does not, so
-that tracker bit is seen only at the unit's ports. No better test of the top
-has been written for it yet. The release bars still hold (28 of 30 and 16 of
-20).
+stuck at 1. Bit 13 of a tracker row is bit 6 of the ROB tag that the row
+holds, and the stuck bit is the one written into row 18 from the second
+store-class slot of a dispatch cycle. It is seen only through OLDEST_ROB_TAG,
+and only when that row's operation is the oldest uncommitted one after
+passing through the queue behind the order window. The top's bench never
+had that operation at that slot with bit 6 low and read the register while
+it was the oldest, so only the unit bench caught it.
+
+The ring run now begins, from the reset state, with a backlog of 104 stores
+dispatched in groups of four, three, two and one, with the tags of every
+second group complemented. Commits are held until dispatch stops (94
+operations are then held), and OLDEST_ROB_TAG is read after every single
+commit. With the mutant the read returns 52 where the reference model
+expects 12, in the ring run at cycle 3600. The step adds about 13,400 cycles
+to the ring run (31,500 of the 60,000 that its watchdog allows), and the
+twelve runs take 6.9 s of simulation together.
+
+The configurations were run again with ``--only design,bench,coverage,mutants
+-j 3``. Every check passed, and the credit manager no longer differs between
+its own bench and both benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Own bench alone
+   * - sb_top
+     - 100% (680 of 680)
+     - 99.6% (238 of 239)
+     - 30 of 30
+     - 19 of 20
+     - no extra bench
+   * - sb_bank
+     - 100% (181 of 181)
+     - 100% (74 of 74)
+     - 30 of 30
+     - 20 of 20
+     - no extra bench
+   * - sb_credit
+     - 100% (314 of 314)
+     - 100% (62 of 62)
+     - 29 of 30
+     - 16 of 20
+     - 100% lines and branches, 96.7% all, 80.0% control
+
+The credit manager's survivors by its own bench are now the five listed
+above (21, 91, 92, 100 and 107). The top's five planted faults are still
+caught (``--only faults``, 5 of 5). The release itself was not run again.
