@@ -1,8 +1,9 @@
 ECO rounds, hold 10 ps and max transition 65 ps
 ===============================================
 
-The ECO revision was run on a copy of the signed-off base build (runs 62 to 64), one round a
-level, with ``make eco``. Each round read the base's ``final.odb``, the sign-off parasitics of
+The ECO round was first written and run on a copy of the base build of runs 62 to 64, one round
+a level, with ``make eco``. That base was then rebuilt with placement's buffering off (runs 70 to
+72), and the ECO was run again on the rebuilt base, as the last section gives. Each round read the base's ``final.odb``, the sign-off parasitics of
 its SS and FF corners and the ECO constraints. Figures before the round are the flow's timing on
 the sign-off parasitics with the ECO constraints. Figures after it are the ECO sign-off runs.
 
@@ -181,6 +182,5 @@ Top
 The top's whole run read the ECO partitions' views and their runs above. Its timing, frozen,
 equivalence, electrical, clock, crossing, IR, LVS, bench and gate-level checks passed, with hold at
 +10.1 ps at FF and the worst slew at 61.8 ps on ``clkbuf_3_1_0_clk/A`` (68.0 ps in the base). The
-frozen check allowed the one clock driver listed under ``except``. At the time of this record the
-routing, DRC and mutant checks were still running, so the top's verdict, the check of its levels,
-its goals and its recorded figures are not yet given here.
+frozen check allowed the one clock driver listed under ``except``. The run was stopped during its
+routing, DRC and mutant checks once the base had been rebuilt, so it gave no verdict.

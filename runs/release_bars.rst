@@ -58,12 +58,14 @@ refused. Beside a normal run it adds these bars:
      - TOPCHECKS
      - TOPDIFF
 
-The credit manager's extra survivor at the release is mutant 3, bit 13 of
+The credit manager's extra survivor at the release was mutant 3, bit 13 of
 ``write_data[index] | arrival[position]`` in ``rtl/sb_credit_tracker.sv``
-(line 98) stuck at 1. The unit bench catches it and the top's bench does
-not, so a write of that tracker bit is seen only at the unit's ports. It is
-listed in the record of mutant survivors. The bars still hold (28 of 30
-against 26), and the design was not changed.
+(line 98) stuck at 1. The unit bench caught it and the top's bench did not.
+After the release runs the ring run of the top's bench gained a step that
+reads OLDEST_ROB_TAG after every single commit behind a stalled backlog, which
+catches it (see the record of mutant survivors). The credit manager's own
+bench now catches 29 of 30, so the next release of it should match its
+normal run.
 
 The DRC deck ran on the same windows as in a normal run (36 of 88 in the
 bank, 36 of 80 in the credit manager, 113 of 561 at the top). A release does
