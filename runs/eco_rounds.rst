@@ -184,3 +184,43 @@ equivalence, electrical, clock, crossing, IR, LVS, bench and gate-level checks p
 +10.1 ps at FF and the worst slew at 61.8 ps on ``clkbuf_3_1_0_clk/A`` (68.0 ps in the base). The
 frozen check allowed the one clock driver listed under ``except``. The run was stopped during its
 routing, DRC and mutant checks once the base had been rebuilt, so it gave no verdict.
+
+On the rebuilt base
+-------------------
+
+The ECO was run again with ``make eco`` on the clean build of runs 70 to 72, from the committed
+scripts, and each level was signed off with ``signoff run signoff/LEVEL_eco.toml --record`` (runs
+80 to 82). The rebuilt top met 65 ps on every clock net, so no clock driver of the top was
+resized, and its configuration lists none under ``except``. In the bank both SRAM clock buffers
+became BUFx12f SLVT in place, as before.
+
+.. list-table:: Rounds on the rebuilt base, as the round reports them
+   :header-rows: 1
+
+   * - Figure
+     - ``sb_bank``
+     - ``sb_credit``
+     - ``sb_top``
+   * - Before: setup at SS, hold at FF (sign-off parasitics, ECO constraints), ps
+     - +170.1, +8.5
+     - +91.8, +4.3
+     - +48.7, +4.6
+   * - Before: slew misses over 65 ps
+     - 2 (SRAM clock buffers)
+     - 0
+     - 1 (``rebuffer5428/A``, 66.9 ps)
+   * - After repair: setup, hold, ps
+     - +170.2, +15.1
+     - +71.7, +10.2
+     - +33.8, +10.1
+   * - Cells added, resized, moved
+     - 1,075, 50, 22
+     - 62, 55, 36
+     - 198, 61, 0
+   * - Hold buffers, share of cell area
+     - 2.09% to 4.27%
+     - 0.45% to 0.58%
+     - 3.93% to 4.65%
+
+The credit manager lost 20 ps of setup in the repair and keeps +67.9 ps at sign-off. Which
+repair cost it was not traced.

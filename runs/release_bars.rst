@@ -34,8 +34,9 @@ refused. Beside a normal run it adds these bars:
 - Coverage and mutants count only the design's own bench. The credit
   manager's unit bench (``tb/unit/sb_credit_tb.sv``), which a normal run also
   counts, does not count at a release.
-- Faults marked for releases only would run too. The project has none, and
-  the top's five planted faults run at every whole run.
+- Faults marked for releases only would run too. The project has none. The
+  top's five planted faults run at every whole run, and at the top's release
+  each turned a passing bench into a failing one.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +55,10 @@ refused. Beside a normal run it adds these bars:
      - record compared and passed; mutants 28 of 30 and 16 of 20 without
        the unit bench, against 29 of 30 and 16 of 20 with it
    * - ``sb_top``
-     - TOPVERDICT
-     - TOPCHECKS
-     - TOPDIFF
+     - SIGNOFF PASS
+     - 31
+     - record compared and passed (17 figures), and the five planted faults
+       of the design review, added after run 72, all caught
 
 The credit manager's extra survivor at the release was mutant 3, bit 13 of
 ``write_data[index] | arrival[position]`` in ``rtl/sb_credit_tracker.sv``

@@ -75,3 +75,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 74,sb_credit_eco,ECO sign-off,93.4,0.0,10.2,,0,3917,SIGNOFF FAIL on record alone: no rows for the new configuration; on the base of runs 62 to 64,eco_rounds.rst
 75,sb_credit_eco,ECO sign-off with --record,93.4,0.0,10.2,,0,3917,SIGNOFF PASS: 28 passed; figures recorded; slew 59.7 ps; 82 cells added; 52 resized; 36 moved; hold buffers 0.64%; on the base of runs 62 to 64,eco_rounds.rst
 76,sb_bank_eco,ECO sign-off with --record,155.2,0.0,13.2,,0,3581,SIGNOFF PASS: 29 passed; figures recorded; slew 56.1 ps; 973 cells added; 108 resized; 55 moved; hold buffers 4.66%; on the base of runs 62 to 64,eco_rounds.rst
+77,sb_bank,release run on the build of run 70,185.1,0.0,11.0,,0,3481,"SIGNOFF PASS: 29 passed; record compared (16 figures); nothing open",release_bars.rst
+78,sb_credit,release run on the build of run 71,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 28 passed; record compared; mutants by its own bench alone 28 of 30 and 16 of 20 (survivor 3 since answered)",release_bars.rst
+79,sb_top,release run on the build of run 72,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 31 passed; record compared (17 figures); five planted faults caught",release_bars.rst
