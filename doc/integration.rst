@@ -239,8 +239,9 @@ tree as the base. Its equivalence to the base's routed netlist is proved at
 every level. It is timed with 10 ps of hold uncertainty in place of 5 ps and
 a max transition of 65 ps in place of 80 ps, and it meets both. It holds more
 hold buffers and a few resized cells, and the two SRAM clock buffers of each
-bank are SLVT. Its LEF views match the base's pins, while its Liberty views
-and parasitics differ. Use the base's views with the base revision and the
+bank are SLVT. Its LEF views have the base's pins, and their obstructions
+differ only where nets were routed again. Its Liberty views and parasitics
+differ. Use the base's views with the base revision and the
 ECO's with the ECO revision, because each revision's timing is signed off
 only with its own views. The figures of both are in the README.
 

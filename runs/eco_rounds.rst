@@ -224,3 +224,73 @@ became BUFx12f SLVT in place, as before.
 
 The credit manager lost 20 ps of setup in the repair and keeps +67.9 ps at sign-off. Which
 repair cost it was not traced.
+
+.. list-table:: ECO sign-off on the rebuilt base (runs 80 to 82)
+   :header-rows: 1
+
+   * - Figure
+     - ``sb_bank``
+     - ``sb_credit``
+     - ``sb_top``
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - Setup at SS, base and ECO, ps
+     - +185.1, +183.3
+     - +92.6, +67.9
+     - +55.1, +32.2
+   * - Hold at FF, base (5 ps) and ECO (10 ps uncertainty), ps
+     - +11.0, +12.8
+     - +9.3, +10.2
+     - +9.0, +10.2
+   * - Worst slew at SS, base and ECO, ps
+     - 77.2, 62.5 (``hold25707/A``)
+     - 62.3, 62.3 (a clock gate's clock pin)
+     - 66.9, 63.9 (``clkbuf_4_2__f_clk/A``)
+   * - Cells added, resized, removed
+     - 1,075, 50, 0
+     - 62, 55, 0
+     - 198, 61, 0
+   * - Cells moved, share of placed cells
+     - 22 (0.09%)
+     - 36 (0.13%)
+     - 0
+   * - Nets rerouted
+     - 2,255
+     - 227
+     - 462
+   * - Power at TT, base and ECO, mW
+     - 14.91, 14.93
+     - 3.217, 3.219
+     - 66.85, 66.96
+
+Every level passed its frozen check (logic, ports, pins, pin order, outline and clock tree, with
+the bank's two SRAM clock buffers allowed) and its equivalence with the base's routed netlist.
+The top read the ECO partitions' views and their sign-off runs. Flat timing across the ECO levels
+with the ECO's constraints gave +31.0 ps of setup at SS and +10.2 ps of hold at FF (run 83).
+
+SRAM hold on the rebuilt base
+-----------------------------
+
+The bank's round reports the worst hold slack at FF, with the ECO's 10 ps of uncertainty, into and
+out of every pin group of both SRAMs (``build/sb_bank_eco/sram_hold.rpt``). Before the ECO it is
+read on the sign-off parasitics and after it on the flow's extraction. The SRAM clock buffers'
+swap to SLVT brings the SRAM clock edge about 7 ps earlier, which adds slack into the SRAMs and
+takes some from their read data::
+
+   SRAM                   pins            before ps   after ps  worst endpoint after
+   u_data_hi.u_macro      write_address        57.2       64.5  u_data_hi.u_macro/waddr_in[0]
+   u_data_hi.u_macro      read_address         62.1       70.1  u_data_hi.u_macro/raddr_in[0]
+   u_data_hi.u_macro      data                 20.9       27.1  u_data_hi.u_macro/wdata_in[29]
+   u_data_hi.u_macro      mask                 56.1       62.5  u_data_hi.u_macro/wmask_in[24]
+   u_data_hi.u_macro      write_enable         55.1       61.5  u_data_hi.u_macro/wen_in
+   u_data_hi.u_macro      read_enable          46.9       54.2  u_data_hi.u_macro/ren_in
+   u_data_hi.u_macro      read_data           158.1      152.5  drain_data[119]$_DFFE_PP_/D
+   u_data_lo.u_macro      write_address        74.7       83.6  u_data_lo.u_macro/waddr_in[1]
+   u_data_lo.u_macro      read_address         26.5       34.9  u_data_lo.u_macro/raddr_in[2]
+   u_data_lo.u_macro      data                 22.7       30.5  u_data_lo.u_macro/wdata_in[40]
+   u_data_lo.u_macro      mask                 62.3       70.3  u_data_lo.u_macro/wmask_in[8]
+   u_data_lo.u_macro      write_enable         78.8       86.2  u_data_lo.u_macro/wen_in
+   u_data_lo.u_macro      read_enable          21.3       29.6  u_data_lo.u_macro/ren_in
+   u_data_lo.u_macro      read_data           159.4      153.4  drain_data[12]$_DFFE_PP_/D

@@ -78,3 +78,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 77,sb_bank,release run on the build of run 70,185.1,0.0,11.0,,0,3481,"SIGNOFF PASS: 29 passed; record compared (16 figures); nothing open",release_bars.rst
 78,sb_credit,release run on the build of run 71,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 28 passed; record compared; mutants by its own bench alone 28 of 30 and 16 of 20 (survivor 3 since answered)",release_bars.rst
 79,sb_top,release run on the build of run 72,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 31 passed; record compared (17 figures); five planted faults caught",release_bars.rst
+80,sb_bank_eco,ECO sign-off on the build of run 70,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 29 passed; figures recorded; slew 62.5 ps; 1,075 cells added; 50 resized; 22 moved (0.09%); hold buffers 2.09% to 4.27%",eco_rounds.rst
+81,sb_credit_eco,ECO sign-off on the build of run 71,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 28 passed; figures recorded; slew 62.3 ps; 62 cells added; 55 resized; 36 moved (0.13%); hold buffers 0.45% to 0.58%",eco_rounds.rst
+82,sb_top_eco,ECO sign-off on the build of run 72,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 30 passed; figures recorded; slew 63.9 ps; 198 cells added; 61 resized; 0 moved; hold buffers 3.93% to 4.65%; levels read runs 80 and 81",eco_rounds.rst
+83,all_eco,ECO project checks on the ECO levels of runs 80 to 82,31.0,0.0,10.2,,,,"scan shift of 48 chains on the ECO netlists; flat timing with the ECO constraints (setup SS +31.0 ps; hold FF +10.2 ps); every target met (hold buffers 4.27/0.58/4.65%); figures before and after",eco_rounds.rst
+84,all,make handoff on the same build,,,,,,,"views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",eco_rounds.rst

@@ -13,6 +13,21 @@ sb_bank,setup_slack_ns,0.185077
 sb_bank,synth_cells,15432
 sb_bank,timed_endpoints,19800
 sb_bank,wire_length_um,107871
+sb_bank_eco,bench_commit_per_cycle,2
+sb_bank_eco,bench_drain_per_cycle,4
+sb_bank_eco,cell_area_um2,3560.32
+sb_bank_eco,cells_moved_pct,0.0949996
+sb_bank_eco,core_area_um2,7498.55
+sb_bank_eco,die_area_um2,7498.55
+sb_bank_eco,excepted_endpoints,0
+sb_bank_eco,exceptions,2
+sb_bank_eco,hold_slack_ns,0.012821
+sb_bank_eco,period_ns,1.25
+sb_bank_eco,power_mw,14.9316
+sb_bank_eco,setup_slack_ns,0.183261
+sb_bank_eco,synth_cells,22083
+sb_bank_eco,timed_endpoints,19800
+sb_bank_eco,wire_length_um,109662
 sb_credit,bench_commit_per_cycle,2
 sb_credit,bench_drain_per_cycle,4
 sb_credit,cell_area_um2,3883.32
@@ -27,6 +42,21 @@ sb_credit,setup_slack_ns,0.092606
 sb_credit,synth_cells,19881
 sb_credit,timed_endpoints,13812
 sb_credit,wire_length_um,115577
+sb_credit_eco,bench_commit_per_cycle,2
+sb_credit_eco,bench_drain_per_cycle,4
+sb_credit_eco,cell_area_um2,3889.33
+sb_credit_eco,cells_moved_pct,0.129371
+sb_credit_eco,core_area_um2,6699.8
+sb_credit_eco,die_area_um2,6699.8
+sb_credit_eco,excepted_endpoints,0
+sb_credit_eco,exceptions,2
+sb_credit_eco,hold_slack_ns,0.010235
+sb_credit_eco,period_ns,1.25
+sb_credit_eco,power_mw,3.21897
+sb_credit_eco,setup_slack_ns,0.067914
+sb_credit_eco,synth_cells,27765
+sb_credit_eco,timed_endpoints,13812
+sb_credit_eco,wire_length_um,115687
 sb_top,bench_commit_per_cycle,2
 sb_top,bench_drain_per_cycle,4
 sb_top,cell_area_um2,1417.34
@@ -42,3 +72,19 @@ sb_top,setup_slack_ns,0.05505
 sb_top,synth_cells,3588
 sb_top,timed_endpoints,8940
 sb_top,wire_length_um,155430
+sb_top_eco,bench_commit_per_cycle,2
+sb_top_eco,bench_drain_per_cycle,4
+sb_top_eco,cell_area_um2,1428.4
+sb_top_eco,cells_moved_pct,0
+sb_top_eco,core_area_um2,53897
+sb_top_eco,die_area_um2,53897
+sb_top_eco,excepted_endpoints,100
+sb_top_eco,exceptions,6
+sb_top_eco,hold_slack_ns,0.010202
+sb_top_eco,max_delays_ns,1.25
+sb_top_eco,period_ns,1.25
+sb_top_eco,power_mw,66.9591
+sb_top_eco,setup_slack_ns,0.032217
+sb_top_eco,synth_cells,11549
+sb_top_eco,timed_endpoints,8940
+sb_top_eco,wire_length_um,155587
