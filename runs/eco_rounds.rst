@@ -116,8 +116,8 @@ every check but ``record``, which had no rows for a new configuration::
 
    error run: runs/signoff.csv has no row for sb_credit_eco: run once with --record, and commit it
 
-The runs were repeated with ``--record``, and ``runs/signoff.csv`` now holds the figures of each
-ECO level.
+The runs were repeated with ``--record``. The figures of the ECO runs on the rebuilt base
+(runs 80 to 82) have since replaced them in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
