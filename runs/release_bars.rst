@@ -72,3 +72,13 @@ normal run.
 The DRC deck ran on the same windows as in a normal run (36 of 88 in the
 bank, 36 of 80 in the credit manager, 113 of 561 at the top). A release does
 not widen the sample, so the windows outside it stay unchecked.
+
+ECO partitions
+--------------
+
+``signoff run signoff/LEVEL_eco.toml --release`` was run on both ECO partitions of runs 80 and
+81 at commit 26e8258, with the testbench step that catches the credit manager's tracker mutant 3
+(runs 85 and 86). Both gave SIGNOFF PASS (30 checks in the bank, 29 in the credit manager), with
+the recorded figures compared. The credit manager's own bench now catches 29 of 30 mutants at a
+release, leaving only the survivors with reasons in the record of mutant survivors. The top's ECO
+configuration has had no release run yet.

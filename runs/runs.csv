@@ -83,3 +83,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 82,sb_top_eco,ECO sign-off on the build of run 72,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 30 passed; figures recorded; slew 63.9 ps; 198 cells added; 61 resized; 0 moved; hold buffers 3.93% to 4.65%; levels read runs 80 and 81",eco_rounds.rst
 83,all_eco,ECO project checks on the ECO levels of runs 80 to 82,31.0,0.0,10.2,,,,"scan shift of 48 chains on the ECO netlists; flat timing with the ECO constraints (setup SS +31.0 ps; hold FF +10.2 ps); every target met (hold buffers 4.27/0.58/4.65%); figures before and after",eco_rounds.rst
 84,all,make handoff on the same build,,,,,,,"views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",eco_rounds.rst
+85,sb_bank_eco,release run on the build of run 80,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 30 passed; record compared; nothing open",release_bars.rst
+86,sb_credit_eco,release run on the build of run 81,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 29 passed; record compared; mutants by its own bench alone 29 of 30",release_bars.rst
