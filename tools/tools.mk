@@ -5,6 +5,9 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
+# The simulator's command line of the project's own checks
+include tools/poppy.mk
+
 # Settings and steps of the layout tool beyond OpenROAD's, read by every layout stage
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
