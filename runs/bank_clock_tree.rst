@@ -11,8 +11,8 @@ The first try put them on ``clknet_0__05568_``, a branch behind a clock gate, be
 looked at arrival alone. A gated branch changes what the SRAM writes, so the pick now walks each
 candidate's buffers back to the ``clk`` port and refuses any branch behind a clock gate.
 
-Re-reading the constraints in the session that built the tree stopped the timer with
-``STA-0340`` and no message. The repair behind the tree therefore runs in a fresh session
+Re-reading the constraints in the session that built the tree stopped the timer with only an
+error code and no message. The repair behind the tree therefore runs in a fresh session
 (``cts_repair.tcl``) that reads the constraints once, with the tree built, so that the port
 budgets count from the mean clock arrival.
 

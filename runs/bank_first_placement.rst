@@ -1,10 +1,9 @@
 Bank, first placement
 =====================
 
-The first placement of the bank stopped in the placement check::
-
-   [WARNING DPL-9532] 216 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_85_1_Right_84.
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+The first placement of the bank stopped in the placement check: 216 fixed cells, the first of
+them the row-end cap ``PHY_EDGE_ROW_85_1_Right_84``, lay under a placement blockage (the router's
+lines are quoted in ``tools/logs/failed_steps.txt``).
 
 The half-density strip along the SRAM pin edge began right at the 1 um macro keep-out, where
 the tap step puts the row-end caps. The strip now begins 0.5 um further west.

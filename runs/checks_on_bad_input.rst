@@ -4,9 +4,10 @@ Checks on bad input
 Each check of the flow was run once on an input made bad on purpose, and failed.
 
 The flow checks read a copy of the bank's constraints with one port pattern misspelt and the
-output delay of ``parity_error`` and ``scan_out`` removed::
+output delay of ``parity_error`` and ``scan_out`` removed. The first failure names the router's
+warning that port ``no_such_port*`` was not found (the whole line is in
+``tools/logs/failed_steps.txt``); the others read::
 
-   FLOW CHECK FAILED: constraint matches nothing: [WARNING STA-0366] port 'no_such_port*' not found.
    FLOW CHECK FAILED: constraints leave paths untimed
    Error: 3 flow checks failed
 

@@ -40,7 +40,7 @@ against the bank's hold strip, so no larger size fits there::
 Both SRAM clock buffers became BUFx12f SLVT, and the top's ``clkbuf_2_0_0_clk`` the same
 (61.5 ps, where BUFx16f at RVT reached only 64.4 ps on its long wire). A swap of threshold
 voltage keeps the cell's pins and wire. The first try sized the SRAM buffers to BUFx16f at their
-origin, which overlapped the hold strip's blockage and failed the placement check (DPL-0033), so
+origin, which overlapped the hold strip's blockage and failed the placement check, so
 a candidate must now fit in its row clear of blockages. The SRAM clocks arrive about 7 ps
 earlier, which the SRAM hold report shows as 7 ps more slack into every SRAM pin and 5 ps less
 out of the read data.

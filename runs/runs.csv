@@ -45,7 +45,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 44,sb_bank,final,157.8,0.0,15.0,,0,,hold margin 15 ps; SRAM clocks 49 to 51 ps ahead; 1869 hold buffers (144.7 um2),bank_hold_and_sram_clock.rst
 45,sb_bank,signoff full,162.0,0.0,14.2,,0,3549,SIGNOFF FAIL: coverage; gatesim; record. Layout; timing and decks pass; IR 0.65%; 14.98 mW,first_full_signoff.rst
 46,sb_credit,signoff full,94.2,0.0,9.4,,0,3916,SIGNOFF FAIL: coverage; gatesim; record. Layout; timing and decks pass; IR 0.16%; 3.22 mW,first_full_signoff.rst
-47,sb_top,route,,,,,,,global routing failed (GRT-0116) with a soft blockage over the channel under the credit manager,top_hold_slew_routing.rst
+47,sb_top,route,,,,,,,global routing ended with congestion with a soft blockage over the channel under the credit manager,top_hold_slew_routing.rst
 48,sb_top,final,15.3,0.0,10.2,,0,,hold cells freed; 574 hold buffers (43.4 um2; 3.3%); on the rebuilt bank,top_hold_slew_routing.rst
 49,sb_top,signoff electrical+clocks+slack,68.3,0.0,11.4,,,,on run 43: slack and clocks pass; one clock buffer input at 82.8 ps,top_hold_slew_routing.rst
 50,sb_top,signoff full,58.3,0.0,9.4,,,,on run 48; structure (drain interleave ties; now allowed) and IR 41.2% (fed at M6 die edges; M7 pins added) failed; drc; mutants and levels still running at the report,first_full_signoff.rst

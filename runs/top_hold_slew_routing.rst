@@ -65,11 +65,9 @@ held 283 other cells there, 102 of them flops. The floorplan check now counts th
    FAIL 289 cells other than repeaters stand in the channel under the credit manager, such as _04589_
 
 A soft placement blockage over the channel kept placement out of it, but the displaced logic then
-went to the channels between the banks, and global routing could not finish::
-
-   [WARNING GRT-1285] 610 nets must cross the edge of the area from (163.0, 0.0) to (197.2, 107.2) um,
-   but at these settings the router counts 580 tracks across it, so the route can't finish.
-   [ERROR GRT-0116] Global routing finished with congestion.
+went to the channels between the banks, and global routing could not finish: 610 nets had to
+cross the edge of the area from (163.0, 0.0) to (197.2, 107.2) um, where the router counted 580
+tracks, and it ended with congestion (its lines are quoted in ``tools/logs/failed_steps.txt``).
 
 The blockage was taken out again, and this stays open. Keeping the logic in the north-west region
 needs the channels between the banks blocked as well, which was not tried.

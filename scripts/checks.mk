@@ -7,8 +7,6 @@ CHECKS := $(BUILD)/checks
 CHECK_JOBS ?= 3
 CHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-include tools/poppy.mk
-
 .PHONY: project-checks scan-shift fourstate flat-timing measure-targets check-cases
 
 # Run all four, and fail if any failed
