@@ -80,5 +80,6 @@ ECO partitions
 81 at commit 26e8258, with the testbench step that catches the credit manager's tracker mutant 3
 (runs 85 and 86). Both gave SIGNOFF PASS (30 checks in the bank, 29 in the credit manager), with
 the recorded figures compared. The credit manager's own bench now catches 29 of 30 mutants at a
-release, leaving only the survivors with reasons in the record of mutant survivors. The top's ECO
-configuration has had no release run yet.
+release, leaving only the survivors with reasons in the record of mutant survivors. The release
+runs of all six configurations on the release build, the top's ECO configuration among them, are
+in the record of release 1.0.

@@ -85,3 +85,19 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 84,all,make handoff on the same build,,,,,,,"views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",eco_rounds.rst
 85,sb_bank_eco,release run on the build of run 80,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 30 passed; record compared; nothing open",release_bars.rst
 86,sb_credit_eco,release run on the build of run 81,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 29 passed; record compared; mutants by its own bench alone 29 of 30",release_bars.rst
+87,all,make signoff from a clean checkout cut off,,,,,,,"clone of f9097c8: SIGNOFF PASS on all six configurations and the base's project checks passed; cut off in the ECO's project checks by a shutdown of the machine, which lost its build and logs; a top release run beside four other runs failed its routing check on a time-out",release_1_0.rst
+88,sb_bank,make signoff from a clean checkout,185.1,0.0,11.0,,0,3481,"SIGNOFF PASS: 28 passed; figures recorded and unchanged; slew 77.2 ps; IR 0.65%",release_1_0.rst
+89,sb_credit,make signoff from a clean checkout,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 27 passed; figures recorded and unchanged; slew 62.3 ps; IR 0.17%",release_1_0.rst
+90,sb_top,make signoff from a clean checkout,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 30 passed; figures recorded and unchanged; slew 66.9 ps; IR 0.29%; levels read runs 88 and 89; five planted faults caught; picture the committed one byte for byte",release_1_0.rst
+91,all,project checks of the same run,54.5,0.0,9.3,,,,"scan shift of 48 chains; four-state run; flat timing (setup SS +54.5 ps; hold FF +9.3 ps); every target met",release_1_0.rst
+92,sb_bank_eco,ECO sign-off of the same run,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 29 passed; figures recorded and unchanged; slew 62.5 ps; 1,075 cells added; 50 resized; 22 moved (0.09%); hold buffers 2.09% to 4.27%",release_1_0.rst
+93,sb_credit_eco,ECO sign-off of the same run,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 28 passed; figures recorded and unchanged; slew 62.3 ps; 62 cells added; 55 resized; 36 moved (0.13%); hold buffers 0.45% to 0.58%",release_1_0.rst
+94,sb_top_eco,ECO sign-off of the same run,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 30 passed; figures recorded and unchanged; slew 63.9 ps; 198 cells added; 61 resized; 0 moved; hold buffers 3.93% to 4.65%; levels read runs 92 and 93",release_1_0.rst
+95,all_eco,ECO project checks of the same run,31.0,0.0,10.2,,,,"scan shift of 48 chains on the ECO netlists; flat timing with the ECO constraints (setup SS +31.0 ps; hold FF +10.2 ps); every target met (hold buffers 4.27/0.58/4.65%); make signoff exit 0 after 173 minutes",release_1_0.rst
+96,sb_bank,release run on the build of run 88,185.1,0.0,11.0,,0,3481,"SIGNOFF PASS: 29 passed; record compared (16 figures); nothing open; 43 minutes at four threads",release_1_0.rst
+97,sb_credit,release run on the build of run 89,92.6,0.0,9.3,,0,3883,"SIGNOFF PASS: 28 passed; record compared (16 figures); mutants by its own bench 29 of 30 and 16 of 20",release_1_0.rst
+98,sb_top,release run on the build of run 90,55.1,0.0,9.0,,0,1417,"SIGNOFF PASS: 31 passed; record compared (17 figures); five planted faults caught; levels read runs 88 and 89",release_1_0.rst
+99,sb_bank_eco,release run on the build of run 92,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 30 passed; record compared (17 figures); frozen check passed",release_1_0.rst
+100,sb_credit_eco,release run on the build of run 93,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 29 passed; record compared (17 figures); mutants by its own bench 29 of 30 and 16 of 20",release_1_0.rst
+101,sb_top_eco,release run on the build of run 94,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; levels read runs 92 and 93",release_1_0.rst
+102,all,make handoff on the same build,,,,,,,"60 views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",release_1_0.rst
