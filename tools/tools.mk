@@ -12,14 +12,15 @@ include tools/poppy.mk
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Synthesis of one level
-# $(1) level, $(2) RTL files, $(3) partitions kept as blocks, $(4) macro Liberty
+# $(1) level, $(2) RTL files, $(3) partitions kept as blocks, $(4) macro Liberty, and for a revision
+# of the level $(5) its build folder and $(6) its constraints
 define run_synthesis
-	mkdir -p $(BUILD)/$(1)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(THREADS) \
+	mkdir -p $(or $(5),$(BUILD)/$(1))
+	SYNTH_TOP=$(1) SYNTH_OUT=$(or $(5),$(BUILD)/$(1)) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_MACRO_LIBS="$(4)" \
-	SYNTH_SDC=constraints/$(1).sdc SYNTH_RESETS="$(if $(filter sb_top,$(1)),rst_n ring_rst_n,rst_n)" \
-	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(BUILD)/$(1)/synth.log | tail -3
+	SYNTH_SDC=$(or $(6),constraints/$(1).sdc) SYNTH_RESETS="$(if $(filter sb_top,$(1)),rst_n ring_rst_n,rst_n)" \
+	$(GATESYN) tools/synth.tcl > $(or $(5),$(BUILD)/$(1))/synth.log 2>&1 || { tail -30 $(or $(5),$(BUILD)/$(1))/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(or $(5),$(BUILD)/$(1))/synth.log | tail -3
 endef
 
 # One layout stage of one level
