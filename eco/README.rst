@@ -56,6 +56,8 @@ Files
      - the base's constraints with the hold uncertainty and max transition of the ECO
    * - ``flow/lib/eco.tcl``
      - the ECO round, shared by every level
+   * - ``flow/lib/eco_steps.tcl``
+     - the round's steps, which the counter revision's ECO shares
    * - ``flow/LEVEL/eco.tcl``
      - the margins of each level, and at the top the ECO partitions' views
    * - ``eco/eco.mk``
@@ -86,14 +88,16 @@ at the slow and fast corners and with the ECO constraints:
 #. Unchanged cells are returned to their base places and locked while the new and resized cells
    are legalized.
 #. Nets whose pins changed or moved lose their wires, and the global and detailed routes are
-   updated.
+   updated. Detailed routing runs up to three passes while violations remain.
 
 The round stops with an error if the repair leaves hold, setup, slew or capacitance missed or the
 hold buffers at 8% of the cell area or more, if it changes a clock net or resizes a clock buffer
-of its own, or if more than 2% of the cells move. The routed level is timed again on the flow's
-extraction for comparison. That extraction reads slew higher than the sign-off parasitics (66.7
-ps against 56.5 ps on an untouched wire of the top), so the ECO sign-off run judges the routed
-level.
+of its own, if more than 2% of the cells move, or if routing fails or leaves violations. A routing
+failure, such as a pin that the router can't reach, stops the round with the router's own message,
+and no wire outside the touched nets is destroyed to retry it. The routed level is timed again on
+the flow's extraction for comparison. That extraction reads slew higher than the sign-off
+parasitics (66.7 ps against 56.5 ps on an untouched wire of the top), so the ECO sign-off run
+judges the routed level.
 
 Margins
 =======

@@ -7,7 +7,7 @@ eco: eco-sb_top $(foreach level,$(LEVELS),eco-abstract-$(level))
 # The base's finished files are taken by content and are no prerequisites, so that the ECO never
 # starts a rebuild of the base. Build the base and its sign-off first (make signoff).
 base_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef
-eco_scripts = flow/lib/common.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+eco_scripts = flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_steps.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
   constraints/$(1).sdc constraints/$(1)_eco.sdc $(LAYOUT_HOOKS)
 
 # The top's ECO reads the ECO partitions' views and layouts

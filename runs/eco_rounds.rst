@@ -294,3 +294,34 @@ takes some from their read data::
    u_data_lo.u_macro      write_enable         78.8       86.2  u_data_lo.u_macro/wen_in
    u_data_lo.u_macro      read_enable          21.3       29.6  u_data_lo.u_macro/ren_in
    u_data_lo.u_macro      read_data           159.4      153.4  drain_data[12]$_DFFE_PP_/D
+
+Round without the retry
+-----------------------
+
+The round had a retry for a pin without an access point: when the router stopped on one, the
+wires of the nets that its message named were destroyed and the route was run again. No round
+ever reached that branch, so it was never tested. It was removed, and a routing failure now stops
+the round with the router's message. The round's steps moved into ``flow/lib/eco_steps.tcl``,
+which the counter revision's ECO shares, with the same commands in the same order.
+
+``make eco`` was run again on the release 1.0 build (run 103), in a separate checkout whose build
+held the base levels and their sign-off parasitics only, at the pinned six threads. All three
+levels were rebuilt in 75 seconds, and every output came out byte for byte the same as the release
+build's: final GDS, DEF and netlist of each level, and each partition's LEF and Liberty at SS, TT
+and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ECO GDS (md5), release 1.0
+     - ECO GDS (md5), run 103
+   * - ``sb_bank``
+     - 43399b6099fa2b733b87f513a206ac51
+     - 43399b6099fa2b733b87f513a206ac51
+   * - ``sb_credit``
+     - 6a3f4c972edb7e00b53308658d294197
+     - 6a3f4c972edb7e00b53308658d294197
+   * - ``sb_top``
+     - 9e48e76bdd6e82b6cb3a90f5bf706c25
+     - 9e48e76bdd6e82b6cb3a90f5bf706c25

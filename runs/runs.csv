@@ -101,3 +101,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 100,sb_credit_eco,release run on the build of run 93,67.9,0.0,10.2,,0,3889,"SIGNOFF PASS: 29 passed; record compared (17 figures); mutants by its own bench 29 of 30 and 16 of 20",release_1_0.rst
 101,sb_top_eco,release run on the build of run 94,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; levels read runs 92 and 93",release_1_0.rst
 102,all,make handoff on the same build,,,,,,,"60 views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",release_1_0.rst
+103,all,ECO of every level again after the retry was removed,,,,,,,"same GDS, DEF, netlist and views as release 1.0, byte for byte, in 75 s",eco_rounds.rst

@@ -1,0 +1,359 @@
+# ECO steps on a routed database
+
+# Read a routed level with its sign-off parasitics
+proc open_routed_level {odb sdc parasitics} {
+  global platform db_block
+  read_views
+  read_db $odb
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $parasitics/SS.spef
+  read_spef -corner fast $parasitics/FF.spef
+  set db_block [ord::get_db_block]
+}
+
+# Hold buffers against cell area, counted as the project's target script counts them
+proc hold_share {} {
+  set logic_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$::db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set logic_area [expr {$logic_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [list [expr {100.0 * $hold_area / $logic_area}] $hold_count]
+}
+
+# Worst slew of a clock net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Summarize timing and limits under a stage name, and keep the figures
+proc report_round {name} {
+  global build
+  set report $build/eco_$name.timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end > $report
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end >> $report
+  report_checks -path_delay min -corner fast -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+  report_design_area >> $report
+  lassign [hold_share] share count
+  set figures [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    slew_misses [sta::max_slew_violation_count] cap_misses [sta::max_capacitance_violation_count] \
+    hold_share $share hold_buffers $count]
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d, hold buffers %d (%.2f%% of cell area)" \
+    $name [dict get $figures setup] [dict get $figures hold] [dict get $figures slew_misses] \
+    [dict get $figures cap_misses] $count $share]
+  return $figures
+}
+
+# Cells that differ only in threshold voltage share their layout and pins
+proc same_footprint {first second} {
+  expr {[regsub {_ASAP7_75t_[A-Z]+$} $first {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $second {}]}
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Record the placement, pins and nets of the start
+# Fillers go and return, so they are left out.
+proc record_start {} {
+  global db_block start_cells start_nets clock_nets
+  set start_cells {}
+  foreach inst [$db_block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} continue
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set start_nets {}
+  foreach net [$db_block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set start_nets [$net getName] [net_pins $net]
+    }
+  }
+  set clock_nets {}
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set driver [net_driver $net]
+      dict set clock_nets [$net getName] [list [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}] {*}[net_pins $net]]
+    }
+  }
+  puts "eco: [dict size $start_cells] cells, [dict size $start_nets] routed nets, [dict size $clock_nets] clock nets"
+}
+
+proc overlaps {box other} {
+  expr {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]}
+}
+
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  set in_row 0
+  foreach row [$::db_block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set in_row 1
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach other [$::db_block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] in {FIRM FIXED COVER} && [overlaps $box [$other getBBox]]} {
+      return 0
+    }
+  }
+  foreach blockage [$::db_block getBlockages] {
+    if {[overlaps $box [$blockage getBBox]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Resize clock drivers in place
+# Clock nets keep their topology, so a slew miss there is mended by a stronger driver of the same
+# kind: a larger size first, then a faster threshold voltage. A net is taken on only where it
+# misses the limit, since its sign-off parasitics are exact. A larger driver must leave the slew
+# margin, because its wire is routed again, and a swap of threshold voltage keeps the wire and
+# must leave 2%. Each such driver stays at its origin.
+proc resize_clock_drivers {max_transition slew_margin} {
+  global db_block clock_nets dont_use_cells
+  set vt_order {R L SL}
+  set slew_target [expr {$max_transition * (1.0 - $slew_margin / 100.0)}]
+  set swap_target [expr {$max_transition * 0.98}]
+  set resized {}
+  foreach net_name [dict keys $clock_nets] {
+    set net [$db_block findNet $net_name]
+    if {[net_slew $net] <= $max_transition} continue
+    set driver [net_driver $net]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^([A-Z]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive suffix vt]} {
+      error "eco: clock net $net_name misses the slew target, and its driver $master has no larger twin"
+    }
+    set ranked {}
+    foreach name [lsort -unique [lmap cell [get_lib_cells */${kind}x*${suffix}_ASAP7_75t_*] { get_property $cell name }]] {
+      if {![regexp "^${kind}x(\[0-9\]+)${suffix}_ASAP7_75t_(\[A-Z\]+)$" $name -> size size_vt]} continue
+      set rank [lsearch $vt_order $size_vt]
+      if {$size < $drive || $rank < [lsearch $vt_order $vt] || $name eq $master} continue
+      if {[lsearch -glob $dont_use_cells $name] >= 0} continue
+      lappend ranked [list $rank $size $name]
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+      replace_cell [$driver getName] [lindex $candidate 2]
+      set slew [net_slew $net]
+      set fits [fits_in_place $driver]
+      puts [format "eco: clock driver %s as %s, slew %.1f ps%s" [$driver getName] [lindex $candidate 2] $slew \
+        [expr {$fits ? "" : ", no room at its origin"}]]
+      set target [expr {[same_footprint $master [lindex $candidate 2]] ? $swap_target : $slew_target}]
+      if {$slew <= $target && $fits} {
+        set chosen [lindex $candidate 2]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "eco: no driver of the kind of $master brings clock net $net_name under its target"
+    }
+    lappend resized [$driver getName]
+  }
+  return $resized
+}
+
+# Keep the clock tree, with new sinks allowed on its nets
+proc check_clock_tree {resized_drivers {new_sinks {}}} {
+  global db_block clock_nets
+  foreach {net_name state} $clock_nets {
+    set net [$db_block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: the repair changed clock net $net_name"
+    }
+    set pins {}
+    foreach pin [net_pins $net] {
+      if {$pin ni $new_sinks} {
+        lappend pins $pin
+      }
+    }
+    if {$pins ne [lrange $state 1 end]} {
+      error "eco: the repair changed clock net $net_name"
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [[$driver getMaster] getName] ne [lindex $state 0] && [$driver getName] ni $resized_drivers} {
+      error "eco: the repair resized clock driver [$driver getName]"
+    }
+  }
+}
+
+# Return unchanged cells to their places and hold them there while the new ones are legalized
+# A cell of another threshold voltage counts as unchanged. A resized clock driver keeps its origin
+# too, and the cells that it now overlaps make way.
+proc legalize_new_cells {resized_drivers} {
+  global db_block start_cells
+  set locked {}
+  set returned 0
+  foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] master x y orient
+    if {![same_footprint [[$inst getMaster] getName] $master] && $name ni $resized_drivers} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  foreach name $resized_drivers {
+    set box [[$db_block findInst $name] getBBox]
+    foreach inst $locked {
+      if {[$inst getName] eq $name} continue
+      if {[overlaps $box [$inst getBBox]]} {
+        $inst setPlacementStatus PLACED
+        puts "eco: [$inst getName] makes way for clock driver $name"
+      }
+    }
+  }
+  puts "eco: [llength $locked] cells held, $returned returned to their places"
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# Count the changed cells, and stop if too many moved
+proc count_changes {} {
+  global db_block start_cells
+  set added 0
+  set resized 0
+  set moved 0
+  set removed 0
+  foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $start_cells $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      incr moved
+    }
+  }
+  dict for {name state} $start_cells {
+    if {[$db_block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  set move_limit [expr {int(0.02 * [dict size $start_cells])}]
+  puts "eco: $added cells added, $resized resized, $moved moved (at most $move_limit), $removed removed"
+  if {$moved > $move_limit} {
+    error "eco: $moved cells moved, over 2% of the level's cells"
+  }
+  return [dict create added $added resized $resized moved $moved removed $removed]
+}
+
+# Unroute each net whose pins changed or moved
+proc unroute_touched_nets {} {
+  global db_block start_cells start_nets
+  set unrouted 0
+  foreach net [$db_block getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    set touched [expr {![dict exists $start_nets [$net getName]] || [net_pins $net] ne [dict get $start_nets [$net getName]]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $start_cells $name]} {
+          set touched 1
+          break
+        }
+        lassign [dict get $start_cells $name] master x y orient
+        if {![same_footprint [[[$iterm getInst] getMaster] getName] $master]
+            || [list {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]] ne [list $x $y $orient]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route again"
+}
+
+# Route the changes in detail
+# A round that the router can't finish stops here with its message.
+proc route_changes {} {
+  global build min_routing_layer max_routing_layer route_iterations
+  for {set round 0} {$round < 3} {incr round} {
+    detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+    if {[file size $build/route_drc.rpt] == 0} break
+  }
+  if {[file size $build/route_drc.rpt] != 0} {
+    error "eco: routing left violations, see $build/route_drc.rpt"
+  }
+}
+
+# Fill the rows with fillers of every Vt, as the finished level has them
+proc fill_rows {} {
+  set fillers {}
+  foreach vt $::vt_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
+# Write the level
+proc write_level {} {
+  global build
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+}
+
+# Stream out with the cells' and blocks' layouts
+proc stream_level {} {
+  global build platform vt_flavours macro_lefs
+  set cell_layouts [lmap vt $vt_flavours { expr {"$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"} }]
+  foreach lef $macro_lefs {
+    if {[string match build/* $lef]} {
+      lappend cell_layouts [file dirname $lef]/final.gds
+    }
+  }
+  write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeregfile.*} $build/final.gds
+}
