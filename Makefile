@@ -24,6 +24,7 @@ include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/counter.mk
 
 # Kit views at the slow corner
 SS_LIBS := $(foreach vt,RVT LVT SLVT,\
@@ -36,9 +37,10 @@ MACRO_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
 # RTL of each level, from its design description
 design_json = $(if $(filter sb_top,$(1)),design.json,designs/$(1).json)
-rtl_files = $(shell $(PYTHON) -c 'import glob, json, sys; files = []; \
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; files = []; \
   [files.append(f) for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p)) if f not in files]; \
-  print(" ".join(files))' $(call design_json,$(1)))
+  print(" ".join(files))' $(1))
+rtl_files = $(call design_files,$(call design_json,$(1)))
 
 # Partitions are blocks of the top, which synthesis times by their slow-corner views
 blocks_sb_top := $(PARTITIONS)
