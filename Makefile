@@ -189,15 +189,22 @@ ci-flow: place-sb_bank check-sb_bank equiv-sb_bank
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS := 4
 
-ci-signoff:
+# The counter revision's checks run on its patched copy, without coverage and mutants, which only
+# make signoff runs for it.
+CI_COUNTER_CHECKS := lock,design,bench
+
+ci-signoff: counter-source
 	@mkdir -p $(BUILD)/ci
 	@pids=""; for level in $(LEVELS); do \
 	  echo "function checks of $$level: $(CI_CHECKS)"; \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/$$level \
 	    > $(BUILD)/ci/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	echo "function checks of sb_top_counter: $(CI_COUNTER_CHECKS)"; \
+	signoff run signoff/sb_top_counter.toml --only $(CI_COUNTER_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/sb_top_counter \
+	  > $(BUILD)/ci/sb_top_counter.log 2>&1 & pids="$$pids $$!"; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do cat $(BUILD)/ci/$$level.log; done; \
+	for level in $(LEVELS) sb_top_counter; do cat $(BUILD)/ci/$$level.log; done; \
 	exit $$status
 
 ci: ci-signoff ci-flow early
@@ -206,7 +213,8 @@ ci: ci-signoff ci-flow early
 # Each level gets a whole run in build/signoff/LEVEL, where the top's check of its levels and the
 # project checks read it. The partitions run side by side and the top after them. The ECO revision
 # follows on the base's routed levels and their parasitics, with its own runs and checks. Every
-# level is run, and the target fails at the end if any run failed. After a change that moves the recorded
+# level is run, and the target fails at the end if any run failed. The counter revision follows on
+# the ECO revision's routed top and partitions. After a change that moves the recorded
 # figures, make signoff SIGNOFF_ARGS=--record writes them to runs/signoff.csv.
 SIGNOFF_JOBS := 6
 SIGNOFF_ARGS ?=
@@ -227,34 +235,80 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-project-checks || status=1; \
+	$(MAKE) counter-signoff || status=1; \
 	exit $$status
 
-# Hand-off views of both revisions, from the finished levels and their sign-off runs
-# $(1) revision, $(2) suffix of its build folders and sign-off runs, $(3) its constraints
+# Hand-off views of every revision, from the finished levels and their sign-off runs
+# A revision is added by one call: $(1) revision, $(2) its levels, $(3) suffix of their build
+# folders and sign-off runs, $(4) suffix of their constraints, $(5) revision whose partition views
+# the top takes, $(6) targets that finish its levels and views
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_JOBS ?= 4
+
+define handoff_revision
+HANDOFF_REVISIONS += $(1)
+handoff_levels_$(1) := $(2)
+handoff_suffix_$(1) := $(3)
+handoff_constraints_$(1) := $(4)
+handoff_partitions_$(1) := $(5)
+handoff_targets_$(1) := $(6)
+endef
+
+$(eval $(call handoff_revision,base,$(LEVELS),,,base,$(foreach level,$(LEVELS),finish-$(level) abstract-$(level))))
+$(eval $(call handoff_revision,eco,$(LEVELS),_eco,_eco,eco,eco))
+$(eval $(call handoff_revision,counter,sb_top,_counter,_eco,eco,counter-eco counter-abstract))
+
+# Copy the layout, abstract, timing models, netlist and parasitics of one level
+# $(1) revision; the shell loop gives the level
 define handoff_level
-	out=$(BUILD)/handoff/$(1)/$$level; rm -rf $$out; mkdir -p $$out; \
-	cp $(BUILD)/$${level}$(2)/final.gds $$out/$$level.gds; \
-	cp $(BUILD)/$${level}$(2)/final.v $$out/$$level.v; \
-	$(3) > $$out/$$level.sdc; \
+	out=$(HANDOFF_DIR)/$(1)/$$level; rm -rf $$out; mkdir -p $$out; \
+	cp $(BUILD)/$${level}$(handoff_suffix_$(1))/final.gds $$out/$$level.gds; \
+	cp $(BUILD)/$${level}$(handoff_suffix_$(1))/final.v $$out/$$level.v; \
 	for view in $${level}_ss.lib $${level}_tt.lib $${level}_ff.lib $$level.lef; do \
-	  cp $(BUILD)/$${level}$(2)/$$view $$out/ || exit 1; \
+	  cp $(BUILD)/$${level}$(handoff_suffix_$(1))/$$view $$out/ || exit 1; \
 	done; \
-	for spef in $(BUILD)/signoff/$${level}$(2)/parasitics/*.spef; do \
-	  test -f $$spef || { echo "handoff: no parasitics of $${level}$(2); run make signoff first"; exit 1; }; \
+	for spef in $(BUILD)/signoff/$${level}$(handoff_suffix_$(1))/parasitics/*.spef; do \
+	  test -f $$spef || { echo "handoff: no parasitics of $${level}$(handoff_suffix_$(1)); run make signoff first"; exit 1; }; \
 	  cp $$spef $$out/$$level.$$(basename $$spef); \
 	done; \
-	echo "handoff: $$out"; ls $$out
+	echo "handoff: $$out"
 endef
 
 # Every view comes from a finished layout, and the top from the finished partitions' views, as
-# make signoff builds them. The ECO's constraints are written out whole, the base's with the two
-# changed values after them.
+# make signoff builds them. The constraints of each mode are written after the views and then read
+# back alone.
 handoff:
-	$(MAKE) VIEW_STAGE=final $(foreach level,$(LEVELS),finish-$(level) abstract-$(level)) eco
-	@for level in $(LEVELS); do \
-	  $(call handoff_level,base,,cat constraints/$$level.sdc); \
-	  $(call handoff_level,eco,_eco,{ cat constraints/$$level.sdc; grep -v "^source constraints/" constraints/$${level}_eco.sdc; }); \
-	done
+	$(MAKE) VIEW_STAGE=final $(foreach revision,$(HANDOFF_REVISIONS),$(handoff_targets_$(revision)))
+	@$(foreach revision,$(HANDOFF_REVISIONS),for level in $(handoff_levels_$(revision)); do $(call handoff_level,$(revision)); done;)
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc-check
+
+# Plain SDC of every mode, level and revision, from the level and sign-off run as they are in build/
+# Each session is named revision/level/mode and runs in a make of its own.
+HANDOFF_LEVELS ?= $(LEVELS)
+handoff_sessions = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(filter $(HANDOFF_LEVELS),$(handoff_levels_$(revision))),\
+  $(foreach mode,$(HANDOFF_MODES),$(revision)/$(level)/$(mode))))
+session_field = $(word $(1),$(subst /, ,$(HANDOFF_SESSION)))
+HANDOFF_WORK ?= $(BUILD)/handoff-sdc-work
+
+.PHONY: handoff-sdc handoff-sdc-session
+handoff-sdc:
+	@echo "handoff sdc: $(words $(handoff_sessions)) sessions, $(HANDOFF_JOBS) at a time"
+	@printf '%s\n' $(handoff_sessions) | xargs -P $(HANDOFF_JOBS) -I RUN \
+	  $(MAKE) --no-print-directory handoff-sdc-session HANDOFF_SESSION=RUN
+
+handoff-sdc-session:
+	@mkdir -p $(HANDOFF_WORK)/write
+	@log=$(HANDOFF_WORK)/write/$(subst /,.,$(HANDOFF_SESSION)).log; \
+	BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)/write \
+	HANDOFF_REVISION=$(call session_field,1) HANDOFF_LEVEL=$(call session_field,2) HANDOFF_MODE=$(call session_field,3) \
+	HANDOFF_SUFFIX=$(handoff_suffix_$(call session_field,1)) \
+	HANDOFF_CONSTRAINTS=constraints/$(call session_field,2)$(handoff_constraints_$(call session_field,1)).sdc \
+	HANDOFF_PARTITION_SUFFIX=$(handoff_suffix_$(handoff_partitions_$(call session_field,1))) \
+	  sta -threads 1 -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$log 2>&1; \
+	status=$$?; grep "^handoff sdc: " $$log; \
+	test $$status -eq 0 || { echo "handoff sdc: $(HANDOFF_SESSION) FAIL, exit $$status, see $$log"; exit 1; }
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) $(addsuffix _eco,$(LEVELS)))

@@ -154,7 +154,7 @@ the core's grid must carry the drop above them in its own budget.
 Hand-off views
 ==============
 
-Each revision (base and ECO) is handed off as a set of views for every level.
+Each revision (base, ECO and counter) is handed off as a set of views for every level that it builds.
 Run ``make signoff`` first, which rebuilds every level and writes the
 parasitics, and then ``make handoff``.
 
@@ -183,13 +183,74 @@ parasitics, and then ``make handoff``.
      - ``NAME.SS.spef``, ``NAME.TT.spef``, ``NAME.FF.spef``
      - extracted parasitics of the routed level, one file a corner
    * - Constraints
-     - ``NAME.sdc``
-     - the level's constraints; the environment variable ``SIGNOFF_MODE``
-       selects the mode (``func`` or ``shift``)
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - plain SDC of the functional and the scan shift mode, which reads alone
 
-``make handoff`` writes the views of both revisions to
+``make handoff`` writes the views of the base and ECO revisions to
 ``build/handoff/base/NAME/`` and ``build/handoff/eco/NAME/``, where NAME is
-``sb_top``, ``sb_bank`` or ``sb_credit``. The views are never committed.
+``sb_top``, ``sb_bank`` or ``sb_credit``, and those of the counter revision's
+top to ``build/handoff/counter/sb_top/``. The counter revision takes the ECO
+revision's partitions as they are, so its partition views are those in
+``build/handoff/eco/``. The views are never committed.
+
+Constraints
+-----------
+
+The SDC of each level and mode is written by the timer from the level's own
+constraints, with the level's clock tree and the parasitics of its sign-off
+run loaded at SS and FF. It is plain SDC, with no variable, no sourced file
+and no call of the sign-off tools, so your timer can read it as it is. Each
+file holds:
+
+- the clocks of the mode with their uncertainty, each propagated
+  (``set_propagated_clock``): ``clk`` at 1.25 ns in ``func`` and 10 ns in
+  ``shift``, and at the top ``ring_clk`` at 10 ns,
+- ``scan_en`` held by case analysis, 0 in ``func`` and 1 in ``shift``,
+- every port delay counted from the mean clock arrival at the registers,
+  given as ``-reference_pin`` on the clock pin of one register, the one nearest
+  the mean at both SS and FF,
+- the boundary that sign-off times, which stands for the core's cells at
+  the pins: every input driven by ``BUFx4_ASAP7_75t_R`` (pin ``Y``) and
+  every output loaded with 5 fF,
+- the derates (5% on cells and nets, early and late, and 10% on the SRAM,
+  which has a typical view only) and the revision's hold uncertainty and
+  max transition,
+- at the top, the bound of one core period on the ring crossing
+  (``set_max_delay -ignore_clock_latency``) with its hold checks removed,
+  because both handshake signals pass two-flop synchronizers and the data
+  is held while they are high.
+
+The clocks must stay propagated. The SRAM inputs of a bank meet hold only
+through the SRAMs' early clock, and every path between the top and a
+partition depends on the tree's latency, so a timer that keeps the clocks
+ideal reports hold misses at the SRAMs and times the top's paths into the
+partitions without the latency. Times are in ps and loads in fF, the units of
+the kit's Liberty.
+
+To time a level as sign-off does, read the following into one session a
+corner, or into one session with both corners defined:
+
+- the kit's NLDM Liberty at the corner for the RVT, LVT and SLVT cells
+  (``INVBUF`` of 220122, ``SIMPLE``, ``AO`` and ``OA`` of 211120, ``SEQ`` of
+  220123), with the ``when`` condition removed from the ``CLK`` to ``GCLK``
+  arc of the ``ICGx`` cells,
+- ``fakeregfile_64x64.lib`` for a bank, and the partitions'
+  ``NAME_ss.lib`` or ``NAME_ff.lib`` of the same revision for the top,
+- ``NAME.v`` (link ``NAME``), ``NAME.SS.spef`` or ``NAME.FF.spef``, and then
+  ``NAME.func.sdc`` or ``NAME.shift.sdc``.
+
+Time in on-chip-variation mode with recovery, removal and clock gating checks
+enabled. The ``when`` condition must go because OpenSTA passes no clock edge
+through a gate whose enable is held at 1, which leaves every gated register
+untimed in shift mode. Use the partitions' views of the revision that you
+time, because the top of the ECO revision is signed off on the ECO's
+partitions.
+
+``make handoff-sdc`` writes the SDC files again from the levels and sign-off
+runs in ``build/``, and ``make handoff-sdc-check`` reads each one alone in
+this way and compares its worst setup slack at SS and hold slack at FF with
+sign-off's. ``make handoff`` runs both. The figures of both revisions are in
+the run record Hand-off constraints read alone.
 
 Pins and supplies
 -----------------

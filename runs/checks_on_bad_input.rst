@@ -24,3 +24,9 @@ The equivalence check read the placed bank netlist with one ``AND2x2`` changed t
    Verdict: NOT-EQUIVALENT (exit 1)
 
 The unchanged inputs pass all three. The faulty copies were made by hand and are not kept.
+
+The hand-off SDC check read the bank's constraints, handed over unchanged as its functional SDC,
+in ``make check-cases``, and failed on the ``source`` line that it refuses::
+
+   handoff sdc: base  sb_bank   func  setup SS    236.4 ps (sign-off 185.1)  hold FF   -0.3 ps (sign-off 11.0)  FAIL
+     handoff sdc check: failed, reading the SDC stopped: Error: sb_bank.func.sdc, 49 source /opt/signoff/sdc.tcl refused, the SDC must read alone

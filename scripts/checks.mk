@@ -7,7 +7,7 @@ CHECKS := $(BUILD)/checks
 CHECK_JOBS ?= 3
 CHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: project-checks scan-shift fourstate flat-timing measure-targets check-cases
+.PHONY: project-checks scan-shift fourstate flat-timing measure-targets check-cases handoff-sdc-check handoff-sdc-check-session
 
 # Run all four, and fail if any failed
 project-checks:
@@ -79,7 +79,7 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@echo "flat timing: $(FLAT_RUNS), $(CHECK_JOBS) at a time"
 	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(CHECK_JOBS) -I RUN sh -c \
-	  'run=RUN; SIGNOFF_MODE=$${run%_*} SIGNOFF_CORNER=$${run#*_} BUILD_DIR=$(BUILD) FLAT_SDC=$(FLAT_SDC) \
+	  'run=RUN; SIGNOFF_MODE=$${run%_*} SIGNOFF_CORNER=$${run#*_} BUILD_DIR=$(BUILD) FLAT_SDC=$(FLAT_SDC) FLAT_THROUGH="$(FLAT_THROUGH)" \
 	   sta -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$$run.log 2>&1; \
 	   echo $$? > $(CHECKS)/flat_timing/$$run.status'
 	@status=0; for run in $(FLAT_RUNS); do \
@@ -100,6 +100,36 @@ measure-targets:
 	  grep "^sb_\|^measure: \(.*FAIL\|.*PASS\|cannot\|no \)" $(CHECKS)/measure/$$level.log; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "measure targets: PASS"; else echo "measure targets: FAIL"; fi; exit $$status
+
+# Each hand-off SDC read alone with its revision's hand-off views, against the sign-off figures
+# Sessions are named revision/level/mode, as for the writer. HANDOFF_REVISIONS, HANDOFF_LEVELS and
+# HANDOFF_MODES narrow the list, and HANDOFF_SDC_DIR takes the SDC from another folder.
+HANDOFF_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+
+handoff-sdc-check:
+	@mkdir -p $(CHECKS)/handoff_sdc
+	@echo "handoff sdc check: $(words $(handoff_sessions)) sessions, $(CHECK_JOBS) at a time"
+	@printf '%s\n' $(handoff_sessions) | xargs -P $(CHECK_JOBS) -I RUN \
+	  $(MAKE) --no-print-directory handoff-sdc-check-session HANDOFF_SESSION=RUN; \
+	status=0; for session in $(handoff_sessions); do \
+	  run=$(CHECKS)/handoff_sdc/$$(echo $$session | tr / .); \
+	  test "$$(cat $$run.status 2>/dev/null)" = 0 || status=1; \
+	  grep -q "^handoff sdc: .* PASS$$" $$run.log 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff sdc check: PASS"; else echo "handoff sdc check: FAIL"; fi; exit $$status
+
+handoff-sdc-check-session:
+	@run=$(CHECKS)/handoff_sdc/$(subst /,.,$(HANDOFF_SESSION)); rm -f $$run.status; \
+	env -u SIGNOFF_MODE -u SIGNOFF_CORNER BUILD_DIR=$(BUILD) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	HANDOFF_WORK=$(CHECKS)/handoff_sdc HANDOFF_REVISION=$(call session_field,1) HANDOFF_LEVEL=$(call session_field,2) \
+	HANDOFF_MODE=$(call session_field,3) HANDOFF_SUFFIX=$(handoff_suffix_$(call session_field,1)) \
+	HANDOFF_PARTITION_REVISION=$(handoff_partitions_$(call session_field,1)) \
+	  sta -threads 1 -no_init -no_splash -exit scripts/handoff_sdc_check.tcl > $$run.log 2>&1; \
+	status=$$?; echo $$status > $$run.status; \
+	grep "^handoff sdc: " $$run.log || echo "handoff sdc: $(HANDOFF_SESSION) gave no verdict, exit $$status, see $$run.log"; \
+	test $$status -eq 0 || grep "^handoff sdc check: failed, " $$run.log | sed 's/^/  /'; \
+	exit $$status
 
 # Each check on its bad input from tests/cases, where it must fail
 CASES := $(CHECKS)/cases
@@ -138,4 +168,23 @@ check-cases:
 	     > $(CASES)/every_cell_slvt.log 2>&1; \
 	  then echo "case every cell SLVT: PASSED, wrongly"; status=1; else echo "case every cell SLVT: failed as it must"; fi; \
 	grep "slvt\|cannot" $(CASES)/every_cell_slvt.log | head -3; \
+	mkdir -p $(CASES)/copied/base/sb_bank; \
+	cp constraints/sb_bank.sdc $(CASES)/copied/base/sb_bank/sb_bank.func.sdc; \
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_REVISIONS=base HANDOFF_LEVELS=sb_bank HANDOFF_MODES=func \
+	     HANDOFF_SDC_DIR=$(CASES)/copied CHECKS=$(CASES)/copied > $(CASES)/copied.log 2>&1; \
+	  then echo "case hand-off SDC copied from the constraints: PASSED, wrongly"; status=1; \
+	  else echo "case hand-off SDC copied from the constraints: failed as it must"; fi; \
+	grep "^handoff sdc: \|failed, " $(CASES)/copied.log | head -8; \
+	test -s $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
+	  || { echo "cases of the hand-off SDC: no $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc, run make handoff-sdc"; exit 1; }; \
+	for spoiled in ideal_clocks misspelt_port; do \
+	  mkdir -p $(CASES)/$$spoiled/base/sb_bank; \
+	  sed -f tests/cases/handoff_sdc_$$spoiled.sed $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
+	    > $(CASES)/$$spoiled/base/sb_bank/sb_bank.func.sdc; \
+	  if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_REVISIONS=base HANDOFF_LEVELS=sb_bank HANDOFF_MODES=func \
+	       HANDOFF_SDC_DIR=$(CASES)/$$spoiled CHECKS=$(CASES)/$$spoiled > $(CASES)/$$spoiled.log 2>&1; \
+	    then echo "case hand-off SDC, $$spoiled: PASSED, wrongly"; status=1; \
+	    else echo "case hand-off SDC, $$spoiled: failed as it must"; fi; \
+	  grep "^handoff sdc: \|failed, " $(CASES)/$$spoiled.log | head -4; \
+	done; \
 	exit $$status

@@ -1,0 +1,153 @@
+# Hand-off SDC read alone
+
+source scripts/handoff_sdc_common.tcl
+set views $::env(HANDOFF_VIEWS)/$revision/$level
+set sdc $::env(HANDOFF_SDC_DIR)/$revision/$level/$level.$mode.sdc
+set report $build/signoff/$level$::env(HANDOFF_SUFFIX)/report.json
+set label "$revision $level $mode"
+puts "handoff sdc check: $label, reading $sdc alone"
+
+# Start from a session that knows nothing of sign-off
+unset -nocomplain ::env(SIGNOFF_MODE) ::env(SIGNOFF_CORNER) ::clock_tree_built
+
+# Check every input before the long reads
+set partition_views {}
+if {$level eq "sb_top"} {
+  foreach part {sb_bank sb_credit} {
+    lappend partition_views $::env(HANDOFF_VIEWS)/$::env(HANDOFF_PARTITION_REVISION)/$part/$part
+  }
+}
+set required [list $views/$level.v $views/$level.SS.spef $views/$level.FF.spef $sdc $report]
+foreach view $partition_views {
+  lappend required ${view}_ss.lib ${view}_ff.lib
+}
+set missing [lmap file $required { if {[file readable $file]} continue; set file }]
+if {[llength $missing] > 0} {
+  puts "handoff sdc check: failed, cannot read [join $missing {, }]"
+  puts "handoff sdc: $label FAIL"
+  exit 1
+}
+
+# Take sign-off's figures of this level and mode, in ps
+set input [open $report]
+set figures [read $input]
+close $input
+foreach {check corner} {setup SS hold FF} {
+  if {![regexp "\"${check}_slack_${mode}_${corner}_ns\"\\s*:\\s*(-?\[0-9.eE+-\]+)" $figures -> value]} {
+    puts "handoff sdc check: failed, no ${check}_slack_${mode}_${corner}_ns in $report"
+    puts "handoff sdc: $label FAIL"
+    exit 1
+  }
+  dict set signoff $check [expr {1000.0 * $value}]
+}
+
+# Allow 2% of the core clock period that the specification gives the mode
+set periods {func 1250.0 shift 10000.0}
+set tolerance [expr {0.02 * [dict get $periods $mode]}]
+
+# Look at the text for anything that would not read alone
+set failures {}
+set input [open $sdc]
+set faults [sdc_faults [read $input]]
+close $input
+if {[llength $faults] > 0} {
+  foreach fault [lrange $faults 0 4] {
+    puts "handoff sdc check: $fault"
+  }
+  lappend failures "[llength $faults] lines of the SDC would not read alone"
+}
+
+# Read the hand-off netlist and parasitics at both corners
+read_handoff_libraries $level $partition_views $work_dir
+read_verilog $views/$level.v
+link_design $level
+foreach corner {SS FF} {
+  read_spef -corner $corner $views/$level.$corner.spef
+}
+
+# Read the SDC with a log, and with source refused, as in a timer without the sign-off install
+set sdc_log $work_dir/read_sdc.log
+rename ::source ::source_allowed
+proc ::source {args} {
+  error "source [lindex $args end] refused, the SDC must read alone"
+}
+
+# Keep this script's variables, because the SDC runs at the global level
+set own {}
+foreach name [info globals] {
+  if {![array exists ::$name]} {
+    dict set own $name [set ::$name]
+  }
+}
+log_begin $sdc_log
+set stopped [catch {read_sdc $sdc} message]
+log_end
+dict for {name value} $own {
+  set ::$name $value
+}
+if {$stopped} {
+  lappend failures "reading the SDC stopped: $message"
+}
+rename ::source {}
+rename ::source_allowed ::source
+set input [open $sdc_log]
+foreach line [split [read $input] \n] {
+  if {[regexp {not found|^Error} $line]} {
+    lappend failures "reading the SDC: $line"
+  }
+}
+close $input
+
+# Check the clocks that the SDC made
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+  lappend failures "no clock clk"
+} elseif {[get_property $clock period] != [dict get $periods $mode]} {
+  lappend failures "clk has a period of [get_property $clock period] ps in $mode mode"
+}
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    lappend failures "clock [get_name $clock] is ideal"
+  }
+}
+
+# Time every check that sign-off times
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+with_output_to_variable unconstrained {check_setup -verbose}
+set lines [split [string trim $unconstrained] \n]
+if {[llength $lines] > 0} {
+  puts [join [lrange $lines 0 9] \n]
+  lappend failures "check_setup reports [llength $lines] lines"
+}
+foreach {check corner delay} {setup SS max hold FF min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes [get_scenes $corner] -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$worst eq ""} {
+    lappend failures "no $check path at $corner"
+    dict set figure $check "-"
+    continue
+  }
+  dict set figure $check [format %.1f $worst]
+  puts "handoff sdc check: worst $check at $corner [format %.1f $worst] ps at $endpoint"
+  if {abs($worst - [dict get $signoff $check]) > $tolerance} {
+    lappend failures [format "%s at %s is %.1f ps from sign-off, more than %.0f ps" $check $corner \
+                        [expr {$worst - [dict get $signoff $check]}] $tolerance]
+  }
+}
+
+# Report one line with both figures and the verdict
+foreach failure $failures {
+  puts "handoff sdc check: failed, $failure"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts [format "handoff sdc: %-5s %-9s %-5s setup SS %8s ps (sign-off %.1f)  hold FF %6s ps (sign-off %.1f)  %s" \
+        $revision $level $mode [dict get $figure setup] [dict get $signoff setup] [dict get $figure hold] \
+        [dict get $signoff hold] $verdict]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,0 +1,2 @@
+# Leave every clock of a hand-off SDC ideal
+/^set_propagated_clock /d

@@ -1,0 +1,2 @@
+# Misspell the drain acknowledge port in a hand-off SDC
+s/\[get_ports {drain_ack}\]/[get_ports {drain_acknowledge}]/
