@@ -6,8 +6,6 @@ import json
 import re
 import sys
 
-LEVELS = ["sb_bank", "sb_credit", "sb_top"]
-
 
 def figures(path):
     try:
@@ -36,17 +34,20 @@ def need(values, name, path):
     return values[name]
 
 
-parser = argparse.ArgumentParser(description="ECO figures of every level against the base")
+parser = argparse.ArgumentParser(description="ECO figures of each level against the revision it starts from")
 parser.add_argument("--build", default="build")
+parser.add_argument("--levels", nargs="+", default=["sb_bank", "sb_credit", "sb_top"])
+parser.add_argument("--start", default="", help="suffix of the start revision's runs, empty for the base")
+parser.add_argument("--revision", default="_eco", help="suffix of the ECO revision's runs")
 arguments = parser.parse_args()
 
 rows = []
-for level in LEVELS:
-    base_path = f"{arguments.build}/signoff/{level}/report.json"
-    eco_path = f"{arguments.build}/signoff/{level}_eco/report.json"
+for level in arguments.levels:
+    base_path = f"{arguments.build}/signoff/{level}{arguments.start}/report.json"
+    eco_path = f"{arguments.build}/signoff/{level}{arguments.revision}/report.json"
     base = figures(base_path)
     eco = figures(eco_path)
-    print(f"eco figures: {level}: base {base['verdict']}, ECO {eco['verdict']}")
+    print(f"eco figures: {level}: start {base['verdict']}, ECO {eco['verdict']}")
 
     # Compare the base and ECO runs
     placed = need(base, "placed_cells", base_path)
@@ -73,6 +74,6 @@ for level in LEVELS:
     rows.append((level, "power at TT, mW",
                  f"{need(base, 'power_mw', base_path):.3f}", f"{need(eco, 'power_mw', eco_path):.3f}"))
 
-print(f"{'level':10} {'figure':32} {'base':>14} {'ECO':>28}")
+print(f"{'level':10} {'figure':32} {'start':>14} {'ECO':>28}")
 for level, name, before, after in rows:
     print(f"{level:10} {name:32} {before:>14} {after:>28}")

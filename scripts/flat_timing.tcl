@@ -136,6 +136,22 @@ foreach {instance level} $partitions {
           [own_figure $level hold_slack_${mode}_${corner}_ns]]
 }
 
+# Paths through the pins asked for, one for each endpoint
+if {[info exists ::env(FLAT_THROUGH)]} {
+  foreach pin $::env(FLAT_THROUGH) {
+    set paths [find_timing_paths -path_delay max -through [get_pins $pin] -endpoint_path_count 1 -group_path_count 8]
+    if {[llength $paths] == 0} {
+      puts "flat timing: FAIL, no path through $pin"
+      exit 1
+    }
+    report_checks -path_delay max -through [get_pins $pin] -endpoint_path_count 1 -group_path_count 8 -digits 1
+    foreach path $paths {
+      puts [format "flat %-5s %-2s setup through %s to %s %8.1f ps" $mode $corner $pin \
+              [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+}
+
 set failures 0
 foreach {check wns tns own} [list setup $setup_wns $setup_tns $own_setup hold $hold_wns $hold_tns $own_hold] {
   set verdict [expr {$wns >= 0 ? "PASS" : "FAIL"}]

@@ -8,20 +8,22 @@
  
    localparam logic [7:0] STORE_RESERVE_CEILING = 8'(STORE_RESERVE_MAX);
    localparam logic [7:0] FENCE_RESERVE_CEILING = 8'(FENCE_RESERVE_MAX);
-@@ -56,6 +57,12 @@
+@@ -56,6 +57,14 @@
    logic [BANKS-1:0] parity_status;
    logic [BANKS-1:0] status_clear;
    logic [BANKS-1:0] inject_arm;
 +  logic [BANKS-1:0] parity_error_seen;
 +  logic [2:0]       error_increment;
-+  logic [7:0]       count_write;
++  logic             count_write;
++  logic [8:0]       count_difference;
++  logic [7:0]       count_floor;
 +  logic [7:0]       count_left;
 +  logic [8:0]       count_sum;
 +  logic [7:0]       error_count;
  
    // synchronize the request
    sb_sync u_request_sync (
-@@ -115,6 +122,7 @@
+@@ -115,6 +124,7 @@
        ADDR_PARITY_INJECT: read_value = {4'b0, inject_armed};
        ADDR_OLDEST_ROB_TAG: read_value = oldest_rob_tag;
        ADDR_STATUS: read_value = {7'b0, oldest_valid};
@@ -29,7 +31,7 @@
        default: read_value = 8'h00;
      endcase
    end
-@@ -158,4 +166,34 @@
+@@ -158,4 +168,38 @@
      end
    end
  
@@ -48,8 +50,12 @@
 +  assign error_increment = 3'(parity_error_seen[0]) + 3'(parity_error_seen[1]) + 3'(parity_error_seen[2]) + 3'(parity_error_seen[3]);
 +
 +  // subtract a written value, stopping at zero
-+  assign count_write = write_strobe && core_address == ADDR_PARITY_ERROR_COUNT ? core_write_data : 8'd0;
-+  assign count_left = error_count > count_write ? error_count - count_write : 8'd0;
++  // The difference is formed from every request's data, so that the address decode selects it at
++  // the end and stays off the subtraction's carry chain.
++  assign count_write = write_strobe && core_address == ADDR_PARITY_ERROR_COUNT;
++  assign count_difference = {1'b0, error_count} - {1'b0, core_write_data};
++  assign count_floor = count_difference[8] ? 8'd0 : count_difference[7:0];
++  assign count_left = count_write ? count_floor : error_count;
 +
 +  // An error in the cycle of a write is added after the subtraction, and
 +  // the count saturates at 255.

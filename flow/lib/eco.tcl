@@ -53,27 +53,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap
 }
 check_clock_tree $resized_clock_drivers
-
-# Judge the round before routing
-set repaired [report_round repair]
-if {[dict get $repaired hold] < 0 || [dict get $repaired setup] < 0 || [dict get $repaired slew_misses] > 0
-    || [dict get $repaired cap_misses] > 0 || [dict get $repaired hold_share] >= 8.0} {
-  error "eco: the round did not converge"
-}
-
-legalize_new_cells $resized_clock_drivers
-count_changes
-unroute_touched_nets
-global_route -end_incremental
-route_changes
-fill_rows
-
-# Write the level, then time it on extracted wires
-# The flow's extraction reads slew above sign-off's parasitics (66.7 ps against 56.5 ps on an
-# untouched wire of the top), so this report is kept for comparison and sign-off judges the level.
-write_level
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set after [report_round final]
+set after [finish_round $resized_clock_drivers]
 
 # Record the SRAM hold paths before and after
 if {$sram_master ne ""} {

@@ -338,6 +338,28 @@ proc fill_rows {} {
   check_placement -verbose
 }
 
+# Judge the repair, then place, route and fill the changes, and time the level on its extraction
+# The flow's extraction reads slew above sign-off's parasitics (66.7 ps against 56.5 ps on an
+# untouched wire of the top), so the last report is kept for comparison and sign-off judges the
+# level.
+proc finish_round {resized_drivers} {
+  global platform
+  set repaired [report_round repair]
+  if {[dict get $repaired hold] < 0 || [dict get $repaired setup] < 0 || [dict get $repaired slew_misses] > 0
+      || [dict get $repaired cap_misses] > 0 || [dict get $repaired hold_share] >= 8.0} {
+    error "eco: the round did not converge"
+  }
+  legalize_new_cells $resized_drivers
+  count_changes
+  unroute_touched_nets
+  global_route -end_incremental
+  route_changes
+  fill_rows
+  write_level
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  return [report_round final]
+}
+
 # Write the level
 proc write_level {} {
   global build
