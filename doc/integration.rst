@@ -139,6 +139,24 @@ inversions of each chain is written by the scan stitching and must be taken
 into the test patterns. ``scan_en`` also enables every clock gate, so every
 flop shifts.
 
+The counter revision adds its twelve flops (the count and the four error
+input registers) to the top's chain on ``scan_in[46]``. Every other chain is
+the ECO revision's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Base and ECO revisions
+     - Counter revision
+   * - ``scan_in[46]`` to ``scan_out[46]``
+     - 182 flops, 182 inversions
+     - 194 flops, 194 inversions
+
+The chain's count of inversions stays even, so its data still comes out as it
+went in. The scan shift check of the counter revision passes on all 48 chains
+(run 113).
+
 Floorplan at the core level
 ===========================
 

@@ -77,3 +77,58 @@ changed is timed on its placement estimate: the stage copies the sign-off parasi
 those nets (287 nets touched, 116 of them in the sign-off files). After routing, the flow's
 extraction read +11.6 ps of setup and +8.8 ps of hold, with seven slew misses, all within
 the 10 ps by which that extraction reads above sign-off. The sign-off run judges the level.
+
+Sign-off (runs 108 and 111)
+---------------------------
+
+``signoff run signoff/sb_top_counter.toml -j 8`` on the layout of run 107 passed every check but
+the record (run 108), which has no row for a new configuration until one run writes it. The same
+run with ``--record`` (run 111) gave SIGNOFF PASS with 30 checks and wrote the configuration's 16
+figures to ``runs/signoff.csv``. The netlist of the ECO was proved equal to the one synthesized
+from the patched RTL, and the design's tests, coverage and mutants ran on the patched copy. The
+frozen check passed on ports, pins, pin order, outline and clock tree, with the twelve new flops'
+clock pins as the only changes to the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision (run 94)
+     - Counter revision (run 111)
+   * - Setup at SS, ps
+     - +32.2
+     - +32.2
+   * - Hold at FF, ps
+     - +10.2
+     - +10.2
+   * - Worst transition at SS, ps
+     - 63.9
+     - 63.9
+   * - Placed cells
+     - 11,549
+     - 11,936
+   * - Cell area, um2
+     - 1,428.4
+     - 1,446.8
+   * - Cells added, resized, removed
+     -
+     - 216, 6, 27
+   * - Cells moved
+     -
+     - 1 (0.008%)
+   * - Nets rerouted
+     -
+     - 381
+   * - Power at TT, mW
+     - 66.959
+     - 66.975
+
+The worst paths of the top are those of the ECO revision. The paths through bank 0's
+``parity_error`` pin reach the new input register with 499 ps of setup to spare and the
+PARITY_STATUS bit with 463 ps, by the flow's extraction.
+
+Both layouts rebuild from the committed files. In a separate checkout of commit 40ed6d5 (run
+110), whose build held only the base levels and the sign-off parasitics of the base and of the
+ECO top, ``make eco counter-eco`` rebuilt the three ECO levels and the counter top. Synthesis of
+the patched RTL, the cone file and every ECO level's and the counter top's GDS, DEF and netlist
+came out byte for byte the same as those signed off.

@@ -102,3 +102,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 101,sb_top_eco,release run on the build of run 94,32.2,0.0,10.2,,0,1428,"SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; levels read runs 92 and 93",release_1_0.rst
 102,all,make handoff on the same build,,,,,,,"60 views of both revisions of every level: GDS; LEF; Liberty at SS TT FF; routed netlist; SPEF at SS TT FF; SDC",release_1_0.rst
 103,all,ECO of every level again after the retry was removed,,,,,,,"same GDS, DEF, netlist and views as release 1.0, byte for byte, in 75 s",eco_rounds.rst
+104,sb_top_counter,counter ECO on the ECO top (flow's extraction),-374.5,,8.8,,0,,"new nets without parasitics before routing; hold cells taken as slew buffers after each full adder; 238 slew misses",counter_eco.rst
+105,sb_top_counter,counter ECO on the ECO top (flow's extraction),-227.4,,8.8,,0,,"hold cells barred from slew and setup repair; new nets still without parasitics; 175 slew misses",counter_eco.rst
+106,sb_top_counter,counter ECO on the ECO top (flow's extraction),-2.2,,8.8,,0,,"new nets on placement estimates; 66 slew misses on old nets that gained loads; write decode in front of the carry chain",counter_eco.rst
+107,sb_top_counter,counter ECO on the ECO top (flow's extraction),11.6,0.0,8.8,,0,,"decode off the carry chain in the RTL; touched nets on placement estimates; 7 slew misses by the flow's extraction; 216 cells added, 1 moved",counter_eco.rst
+108,sb_top_counter,sign-off of run 107,32.2,0.0,10.2,,0,1447,"SIGNOFF FAIL on record alone (no row yet for the configuration); every other check passed",counter_eco.rst
+109,all,hand-off SDC written and read alone (base and ECO),,,,,,,"12 sessions within 1.6 ps of sign-off; the SDC as handed off before fails",handoff_constraints.rst
+110,all,ECO and counter rebuilt from commit 40ed6d5 in a separate checkout,,,,,,,"same GDS, DEF and netlist of every ECO level and of the counter top, byte for byte; cones and synthesis the same",counter_eco.rst
+111,sb_top_counter,sign-off of run 107 with --record,32.2,0.0,10.2,,0,1447,"SIGNOFF PASS: 30 passed; 16 figures recorded; frozen check passed with 12 new clock sinks; worst slew 63.9 ps",counter_eco.rst

@@ -72,6 +72,22 @@ sb_top,setup_slack_ns,0.05505
 sb_top,synth_cells,3588
 sb_top,timed_endpoints,8940
 sb_top,wire_length_um,155430
+sb_top_counter,bench_commit_per_cycle,2
+sb_top_counter,bench_drain_per_cycle,4
+sb_top_counter,cell_area_um2,1446.8
+sb_top_counter,cells_moved_pct,0.00837802
+sb_top_counter,core_area_um2,53897
+sb_top_counter,die_area_um2,53897
+sb_top_counter,excepted_endpoints,100
+sb_top_counter,exceptions,6
+sb_top_counter,hold_slack_ns,0.010186
+sb_top_counter,max_delays_ns,1.25
+sb_top_counter,period_ns,1.25
+sb_top_counter,power_mw,66.9747
+sb_top_counter,setup_slack_ns,0.032216
+sb_top_counter,synth_cells,3685
+sb_top_counter,timed_endpoints,8988
+sb_top_counter,wire_length_um,156864
 sb_top_eco,bench_commit_per_cycle,2
 sb_top_eco,bench_drain_per_cycle,4
 sb_top_eco,cell_area_um2,1428.4

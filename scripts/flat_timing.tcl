@@ -38,13 +38,15 @@ if {$missing > 0} {
 # Read the cells of the corner, three Vt flavours, and the SRAM
 # The clock gates' arcs lose their 'when' condition, because the timer passes no edge through
 # a gate whose enable is held at 1, which would leave every gated register untimed in shift mode.
+# Where the kit holds two releases of a file (SIMPLE RVT at FF), the older one, which sign-off
+# reads, sorts first.
 file mkdir $work_dir
 foreach vt {RVT LVT SLVT} {
   foreach pattern [list asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz \
                         asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib.gz asap7sc7p5t_OA_${vt}_${corner}_nldm_*.lib.gz] {
-    read_liberty [lindex [glob $nldm/$pattern] 0]
+    read_liberty [lindex [lsort [glob $nldm/$pattern]] 0]
   }
-  set sequential [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+  set sequential [lindex [lsort [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]] 0]
   set channel [open $sequential]
   set text [read $channel]
   close $channel
