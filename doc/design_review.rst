@@ -172,11 +172,82 @@ The interface decisions taken after the plan were reviewed in the same way.
        too.
      - +test=ring
 
+Review of the counter revision
+==============================
+
+The counter revision and the hand-off constraints were reviewed in the same
+way, from the requirements and the plan with its section on the revisions
+after release 1.0. The findings are numbered on from the review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Bank 0's ``parity_error`` pin is 225 to 290 um from the register file,
+       0.50 to 0.64 ns of repeated wire at about 2.2 ps/um. That leaves 50 to
+       200 ps of the bank's output budget for the popcount, the 8-bit add and
+       the saturation, which need about 300 ps at SS.
+     - high
+     - The four pulses are registered in the east column and counted in the
+       next cycle.
+     - sign-off of the counter revision (setup at SS), and flat timing of the
+       counter revision with the paths from bank 0's ``parity_error`` pin
+       reported
+   * - 14
+     - A level's SDC creates the clocks and leaves their propagation to the
+       flow and sign-off. Read alone by an integrator's timer, it shows hold
+       misses of up to 50 ps at the SRAM inputs of a bank, whose hold rests on
+       the SRAMs' early clock, and times the paths between the top and a
+       partition without the tree's 427 ps at SS.
+     - medium
+     - Every hand-off SDC propagates its clocks.
+     - the hand-off constraints check, which reads each hand-off SDC alone
+       with its revision's netlist, Liberty and parasitics and compares the
+       slack with sign-off's
+   * - 15
+     - An injected entry waits in the read pipeline behind an output register
+       held by ``drainN_ready`` and is checked in several cycles. A
+       ``parity_error`` that followed the check would count one drain three or
+       four times.
+     - medium
+     - None needed, because the bank qualifies the pulse with the drain
+       transfer. The Interface document states one error per drain transfer,
+       however long the drain is held.
+     - +test=counter (an injected drain held not ready for 24 cycles, and an
+       injected entry behind a held drain, on every bank)
+   * - 16
+     - A read captures the count in core cycle t and the write that clears it
+       lands about 100 core cycles later. Every error in between, up to four a
+       cycle, is lost.
+     - low
+     - A write subtracts the written value, stopping at 0, so software writes
+       back the value that it read.
+     - +test=counter_writes (errors between a read and the write-back of the
+       value read)
+   * - 17
+     - The core cycle in which a ring write lands depends on the phase of the
+       two clocks, so a testbench that counts errors while a write is in
+       flight can't predict the count.
+     - low
+     - The Interface document gives the window, from the request's last flit
+       to the reply's first flit, in which an error may fall before or after
+       the write, and accepts either outcome there. Outside it the count is
+       exact.
+     - +test=counter_writes (four errors counted before, inside and after the
+       window of a write, with the count near 0, near 255 and in between)
+
 Where the covering runs stand
 =============================
 
-Every testbench run named above passes on the RTL, the synthesized netlist
-and the finished layout of the top, and runs in CI at every landing. The
+Every testbench run named for the plan and the second review passes on the
+RTL, the synthesized netlist and the finished layout of the top, and runs in
+CI at every landing. The
 assertions of the fence release bound, of no acknowledge arriving unowed and
 of no transfer during reset are checked in every run. Both Murphi models pass
 (see Model checking). The credit manager's dispatch pins reach its throttle
@@ -185,3 +256,10 @@ table), and +93.4 ps at sign-off (run 63). The floorplan check passes in CI on
 the placed bank, and the sign-off command's sdc check passes on every level in
 the early runs of CI. Every level gives SIGNOFF PASS in one run of
 ``make signoff`` from a clean checkout (runs 62 to 64).
+
+The runs named for findings 15 to 17 belong to the counter revision's
+testbench, which is the base testbench with the counter's patch applied. They
+pass on the counter revision's RTL in the sign-off command's bench check, and
+its coverage and mutant checks pass with them (run record Counter revision
+function checks). Their runs on that revision's netlists are not part of that
+record.

@@ -536,11 +536,59 @@ and a write to it is ignored. Every access is answered.
      - ro
      - 0
      - 1 while a dispatched store-class operation has not been committed
+   * - 0x08
+     - PARITY_ERROR_COUNT
+     - [7:0]
+     - rw
+     - 0
+     - drain transfers with a parity error, up to four a cycle, saturating at
+       255. A write subtracts the written byte, stopping at 0. Present in the
+       counter revision. In the base and ECO revisions the address reads 0
+       and a write to it is ignored.
 
 A write takes effect in the core domain before its reply is sent. A reserve
 above the free credits of its pool holds that class until credits return, and
 no operation is lost. OLDEST_ROB_TAG and STATUS follow the commits with a
 delay that is not fixed.
+
+Parity errors
+-------------
+
+A drain has a parity error when one byte of its mask was last written by a
+commit that PARITY_INJECT inverted. A later store merged into the entry that
+writes every such byte removes the error. Each drain transfer on port b with a
+parity error is one error of bank b, however many cycles ``drainN_ready`` held
+the drain before the transfer. A transfer in cycle t sets PARITY_STATUS[b],
+and in the counter revision it is counted at the end of cycle t+2, so the count
+includes it from cycle t+3. Up to four errors, one of each bank, are counted
+in one cycle.
+
+A write to PARITY_ERROR_COUNT gives the count less the written byte, or 0 if
+the byte is larger, and errors counted in the cycle of the write are added to
+that result. The saturation at 255 applies to the sum. A core reset clears the
+count. Errors of transfers up to the cycle in which ``rst_n`` is first low are
+not in the count after the reset. A ring reset leaves the count as it is.
+
+The core cycle in which a ring access is performed depends on the phase of the
+two clocks and can't be seen at the ports. The window of an access runs from
+the ring clock edge that samples the request's last flit (F2) to the ring
+clock edge that sends the reply's first flit (F0). A write to
+PARITY_ERROR_COUNT is performed at the end of one core cycle that ends inside
+its window, and a read returns the count held in one such cycle. Which cycle
+is not fixed. The count is exact outside the window:
+
+* An error counted at the end of a cycle that ends before the window opens is
+  in the count that the write subtracts from, and in the value that the read
+  returns.
+* An error counted at the end of a cycle that ends after the window closes is
+  added after the write, and is not in the value that the read returns.
+* An error counted inside the window may fall on either side of the access,
+  and both outcomes are correct. Errors counted before the cycle of the write
+  are subtracted from, and the rest are added after it.
+
+For example, with a count of 2, a write of 5 and four errors counted inside
+the window, the count afterwards is 1 or 4. With a count of 253, a write of 6
+and the same errors, it is 249 or 251.
 
 Cases where requests meet
 =========================
@@ -636,6 +684,14 @@ Cases where requests meet
        one to the bank. Which one is free.
    * - A parity error set and a write of 1 to clear it in one cycle
      - The bit stays set.
+   * - A drain with a parity error held by ``drainN_ready`` low for several
+       cycles
+     - One error, counted from its transfer.
+   * - A parity error counted while an access to PARITY_ERROR_COUNT is in
+       flight, from the request's last flit to the reply's first flit
+     - The error may fall before or after the write, or be in the value read
+       or not, and either outcome is correct. Outside that window the count is
+       exact, as given under Parity errors.
    * - A reserve written while credits of its pool are in use
      - In force before the reply to the write arrives. Operations already
        dispatched are not affected.

@@ -515,15 +515,18 @@ Parity
 ======
 
 A bank writes even parity for each byte at commit and checks it at drain on
-the bytes of the mask. A byte that mismatches raises ``parity_error`` for that
-drain and sets the bank's sticky bit in PARITY_STATUS. The store still drains
-with its data unchanged.
+the bytes of the mask. A byte that mismatches raises ``parity_error`` for one
+cycle, the cycle after the drain's transfer at the port, and sets the bank's
+sticky bit in PARITY_STATUS. The store still drains with its data unchanged.
+The pulse is qualified by the transfer and not by the check. A drain held by a
+low ``drainN_ready`` therefore raises it once, although its entry can be read
+and checked in several cycles while the output register is full.
 
 A commit sent with ``cmt_inject`` has the parity of all its bytes inverted. A
 merge recomputes the parity of the bytes it writes, so the injected error
 disappears if a later store merged into the same entry overwrites every
 injected byte. PARITY_INJECT lets you test the whole status path from the
-ring.
+ring, and in the counter revision the error count as well.
 
 Register ring
 =============
@@ -582,9 +585,42 @@ a core reset restores them.
    * - 0x07
      - STATUS
      - whether an uncommitted store exists
+   * - 0x08
+     - PARITY_ERROR_COUNT
+     - drains that raised a parity error, in the counter revision only
 
 Fields, access and reset values are listed in the Interface document, section
 Ring registers.
+
+Parity error count
+------------------
+
+The counter revision adds PARITY_ERROR_COUNT at address 0x08, so that you can
+see how many drains had a parity error and not only which banks had one. In
+the base and ECO revisions the address reads 0 like any unused one.
+
+Each bank raises ``parity_error`` once for each drain transfer with an error,
+and the four pulses are registered in the east column before they are
+counted. Bank 0's pin is up to about 290 um from the register file. At about
+2.2 ps/um of repeated wire the pulse takes up to 0.64 ns to arrive, and only 50
+to 200 ps of the bank's output budget is left, too little for the popcount,
+the 8-bit add and the saturation (about 300 ps at SS). These start from the
+registers in the next cycle, so an error reaches the count at the end of the
+second cycle after its transfer.
+
+The count takes up to four errors a cycle and saturates at 255. A write
+subtracts the written byte from the count, stopping at 0. To clear the errors
+that you have seen, write back the value that you read. Errors counted between
+your read and your write then stay in the count. Errors that reach the count
+in the cycle of a write are added after the subtraction, in the same way as a
+PARITY_STATUS bit that is set in the cycle of its clear stays set. A read
+returns the count as the core side captures it for the reply. Because that
+cycle can't be seen at the ports, the Interface document gives the window in
+which an error may fall on either side of an access.
+
+The core reset clears the count and a ring reset leaves it, as for every ring
+register. PARITY_STATUS and PARITY_INJECT are unchanged, so an injected error
+sets its bank's status bit and adds one to the count.
 
 The clock-domain crossing
 =========================

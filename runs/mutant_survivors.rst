@@ -109,3 +109,31 @@ its own bench and both benches:
 The credit manager's survivors by its own bench are now the five listed
 above (21, 91, 92, 100 and 107). The top's five planted faults are still
 caught (``--only faults``, 5 of 5). The release itself was not run again.
+
+Counter revision
+----------------
+
+The counter revision's configuration was run on its patched copy with
+``--only lock,design,bench,coverage,mutants -j 4`` (run record Counter
+revision function checks). Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - sb_top_counter
+     - 100% (693 of 693)
+     - 99.6% (249 of 250)
+     - 30 of 30
+     - 19 of 20
+
+The uncovered branch is the ring node's, as in the top above. The one
+survivor is again the top's mutant 92, the tracker row's clock-gate enable
+that writes the free row after the tail with zero, which no test at the
+ports can see. The draw placed no mutant in the counter's own logic, so its
+tests were also run on copies of the RTL with faults made by hand, as that
+run record lists.

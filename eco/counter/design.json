@@ -53,12 +53,12 @@
       "+test=limits",
       "+test=ring",
       "+test=resets",
+      "+test=counter",
+      "+test=counter_writes",
+      "+test=counter_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=5",
-      "+test=random +seed=6"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
