@@ -105,7 +105,7 @@ clock pins as the only changes to the tree.
      - 63.9
      - 63.9
    * - Placed cells
-     - 11,549
+     - 11,747
      - 11,936
    * - Cell area, um2
      - 1,428.4
@@ -132,3 +132,25 @@ Both layouts rebuild from the committed files. In a separate checkout of commit 
 ECO top, ``make eco counter-eco`` rebuilt the three ECO levels and the counter top. Synthesis of
 the patched RTL, the cone file and every ECO level's and the counter top's GDS, DEF and netlist
 came out byte for byte the same as those signed off.
+
+Project checks (run 113)
+------------------------
+
+``make counter-project-checks`` ran the project's own checks on the counter top over the ECO
+partitions, with the ECO's constraints, and passed:
+
+- Scan shift through all 48 chains of the top with its partitions. Chain 46 now holds 194 flops
+  with 194 inversions (182 and 182 in the ECO revision), and the longest chain is still 584.
+- The four-state run of the patched RTL: no control output unknown after reset.
+- Flat timing across the levels: setup +31.0 ps at SS and hold +10.2 ps at FF, as in the ECO
+  revision. The paths from bank 0's ``parity_error`` flop reach the new input register with
+  +522.8 ps and the PARITY_STATUS bit with +491.8 ps at SS::
+
+     flat func  SS setup through u_bank0/parity_error from u_bank0/parity_error$_SDFF_PP0_/QN to u_registers.parity_error_seen[0]$_SDFF_PP0_/D    522.8 ps
+
+- Targets: hold buffers 4.59% of the top's cell area (818, as before the change), SLVT cells
+  3.77%, the channels and reserved M7 tracks as before.
+
+The first try of the flat timing crashed (exit 139) in each session while it printed the whole
+path through the bank's pin, a hierarchical pin of the flat netlist. The check now gives only the
+path's ends and slack, which the timer finds without crashing.

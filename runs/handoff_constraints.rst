@@ -171,3 +171,14 @@ The 2% window does not catch ideal clocks by itself. With ``set_propagated_clock
 setup and -0.3 ps hold (at ``u_data_hi.u_macro/wdata_in[28]``), and the base top's, from the same
 edit of its file, 75.7 ps and -1.2 ps. Both lie within 25 ps of sign-off, so only the check's own
 rule on ideal clocks fails them.
+
+Three revisions (run 112)
+-------------------------
+
+``make handoff`` then wrote the views of all three revisions into ``build/handoff``. Every view
+of the base and ECO revisions came out byte for byte as in the work folder above, the SDC files
+included. The counter revision's top passed once its sign-off report had been written again (its
+first check ran while that sign-off run was still in progress, and failed on the missing report)::
+
+   handoff sdc: counter sb_top    func  setup SS     33.7 ps (sign-off 32.2)  hold FF   10.2 ps (sign-off 10.2)  PASS
+   handoff sdc: counter sb_top    shift setup SS   1004.3 ps (sign-off 1004.3)  hold FF   10.2 ps (sign-off 10.2)  PASS

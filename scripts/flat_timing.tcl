@@ -146,10 +146,11 @@ if {[info exists ::env(FLAT_THROUGH)]} {
       puts "flat timing: FAIL, no path through $pin"
       exit 1
     }
-    report_checks -path_delay max -through [get_pins $pin] -endpoint_path_count 1 -group_path_count 8 -digits 1
+    # The timer crashes while printing a whole path through a block's pin, so only its ends are given.
     foreach path $paths {
-      puts [format "flat %-5s %-2s setup through %s to %s %8.1f ps" $mode $corner $pin \
-              [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      puts [format "flat %-5s %-2s setup through %s from %s to %s %8.1f ps" $mode $corner $pin \
+              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+              [get_property $path slack]]
     }
   }
 }
