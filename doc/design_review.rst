@@ -260,6 +260,9 @@ the early runs of CI. Every level gives SIGNOFF PASS in one run of
 The runs named for findings 15 to 17 belong to the counter revision's
 testbench, which is the base testbench with the counter's patch applied. They
 pass on the counter revision's RTL in the sign-off command's bench check, and
-its coverage and mutant checks pass with them (run record Counter revision
-function checks). Their runs on that revision's netlists are not part of that
-record.
+on its synthesized and finished netlists in the gate-level check of its
+release run (run 114), with its coverage and mutant checks (run record
+Counter revision function checks). Finding 13's paths are in the record of
+the counter ECO rounds: bank 0's ``parity_error`` reaches the new input
+register with +522.8 ps of setup at SS in flat timing (run 113), and the
+revision's sign-off gives +32.2 ps at SS (run 111).

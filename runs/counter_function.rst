@@ -157,7 +157,9 @@ Not checked
 -----------
 
 - Gate-level runs of the counter revision (``gatesim``) were not part of
-  these runs.
+  these runs. The release run of the revision (run 114) later passed the
+  three counter runs on the synthesized and the finished netlist, each from
+  four start states.
 - The lock check found no locked limits file in this configuration, so it
   compared none of the counter revision's limits.
 - The two-cycle latency of an error is not seen at the ports, because the

@@ -83,3 +83,14 @@ the recorded figures compared. The credit manager's own bench now catches 29 of 
 release, leaving only the survivors with reasons in the record of mutant survivors. The release
 runs of all six configurations on the release build, the top's ECO configuration among them, are
 in the record of release 1.0.
+
+Counter revision
+----------------
+
+``signoff run signoff/sb_top_counter.toml --release -j 8 --out build/release/sb_top_counter`` ran
+on the layout of run 107 at commit 366ccd3, with the counter's tests in the bench (run 114). It
+gave SIGNOFF PASS with 31 checks and the 18 recorded figures of run 111 compared. Coverage was 100%
+of lines and 99.6% of branches, mutants 30 of 30 and 19 of 20 of the control logic, with the
+survivor of the base and ECO tops, and the counter's three runs passed on both netlists. No fault
+is planted for the revision: its one high finding (13) is a timing case, which its sign-off and
+flat timing cover.
