@@ -102,9 +102,9 @@ counter_views = $(COUNTER_BUILD)/sb_top.lef $(foreach corner,ss tt ff,$(COUNTER_
 
 $(counter_views) &: $(COUNTER_BUILD)/final.odb flow/lib/abstract.tcl constraints/sb_top.sdc $(LAYOUT_HOOKS)
 	@echo "views of the counter revision's top"
-	$(call run_layout,sb_top_counter,abstract.tcl,BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=slow VIEW_STAGE=final)
-	$(call run_layout,sb_top_counter,abstract.tcl,BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=typical VIEW_STAGE=final)
-	$(call run_layout,sb_top_counter,abstract.tcl,BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=fast VIEW_STAGE=final)
+	$(call run_layout,sb_top_counter,abstract.tcl,ECO_VIEWS=1 BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=slow VIEW_STAGE=final)
+	$(call run_layout,sb_top_counter,abstract.tcl,ECO_VIEWS=1 BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=typical VIEW_STAGE=final)
+	$(call run_layout,sb_top_counter,abstract.tcl,ECO_VIEWS=1 BLOCK=sb_top BUILD_DIR=$(COUNTER_BUILD) VIEW_CORNER=fast VIEW_STAGE=final)
 
 .PHONY: counter-abstract counter-signoff
 counter-abstract: $(counter_views)

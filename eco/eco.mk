@@ -27,9 +27,9 @@ $(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.
 # Views of the ECO level, one corner a session, from the base's view script
 $(call eco_views,$(1)) &: $(BUILD)/$(1)_eco/final.odb flow/lib/abstract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS)
 	@echo "views of $(1) from its ECO layout"
-	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=slow VIEW_STAGE=final)
-	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=typical VIEW_STAGE=final)
-	$$(call run_layout,$(1)_eco,abstract.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=fast VIEW_STAGE=final)
+	$$(call run_layout,$(1)_eco,abstract.tcl,ECO_VIEWS=1 BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=slow VIEW_STAGE=final)
+	$$(call run_layout,$(1)_eco,abstract.tcl,ECO_VIEWS=1 BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=typical VIEW_STAGE=final)
+	$$(call run_layout,$(1)_eco,abstract.tcl,ECO_VIEWS=1 BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco VIEW_CORNER=fast VIEW_STAGE=final)
 
 eco-$(1): $(BUILD)/$(1)_eco/final.odb
 eco-abstract-$(1): $(BUILD)/$(1)_eco/$(1).lef

@@ -182,3 +182,17 @@ first check ran while that sign-off run was still in progress, and failed on the
 
    handoff sdc: counter sb_top    func  setup SS     33.7 ps (sign-off 32.2)  hold FF   10.2 ps (sign-off 10.2)  PASS
    handoff sdc: counter sb_top    shift setup SS   1004.3 ps (sign-off 1004.3)  hold FF   10.2 ps (sign-off 10.2)  PASS
+
+Top views of the ECO and counter revisions (run 115)
+----------------------------------------------------
+
+The tops' own LEF and Liberty of the ECO and counter revisions were written by the base's view
+script, which loads the partition views of the top's own setup, so the base partitions' views.
+The tops are signed off and timed flat on the ECO partitions, and only these hand-off views
+missed them. The view script now takes the revision's partition views for an ECO layout. The
+partitions' views came out byte for byte as before, and only the two tops' Liberty changed. In
+the ECO top's view at SS, for example, the core clock's minimum tree path went from 342.7 to
+326.4 ps, since it now counts the ECO partitions' own clock latency, and the area from 21,070 to
+21,394 um2. ``make handoff`` then wrote the views of the three revisions again, and the hand-off
+SDC check passed on every level and mode. The SDC check does not read the tops' own Liberty,
+because it times each top on its partitions' views.

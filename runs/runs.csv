@@ -113,3 +113,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 112,all,make handoff of the three revisions,,,,,,,"views of base and ECO the same as run 102 byte for byte; 14 SDC written; check passed on base and ECO, and on the counter top once its sign-off report was written again",handoff_constraints.rst
 113,sb_top_counter,project checks of the counter revision,31.0,0.0,10.2,,,,"scan shift 48 chains (chain 46: 194 flops); four-state run; flat timing +31.0/+10.2 ps, bank 0 parity_error to its input register +522.8 ps; hold buffers 4.59%; every measured target",counter_eco.rst
 114,sb_top_counter,release run on the layout of run 107,32.2,0.0,10.2,,0,1447,"SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; counter runs pass on RTL and both netlists; coverage 100%/99.6%, mutants 30/30 and 19/20",release_bars.rst
+115,all,top views on their revision's partition views; make handoff of the three revisions again,,,,,,,"partition views the same byte for byte; the ECO and counter tops' Liberty changed (clock minimum tree path at SS 342.7 to 326.4 ps); all 14 hand-off SDC checks passed in one run",handoff_constraints.rst

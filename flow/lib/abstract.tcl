@@ -4,6 +4,11 @@
 set ::env(TIMING_VIEW) 1
 source flow/lib/common.tcl
 
+# Time an ECO layout on the partitions' views of its own revision
+if {[info exists ::env(ECO_VIEWS)]} {
+  source flow/$block/eco.tcl
+}
+
 # Load one corner alone
 # With several corners in one session every view takes the slow corner's clock-to-output.
 set corners $::env(VIEW_CORNER)
