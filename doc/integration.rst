@@ -267,8 +267,9 @@ partitions.
 ``make handoff-sdc`` writes the SDC files again from the levels and sign-off
 runs in ``build/``, and ``make handoff-sdc-check`` reads each one alone in
 this way and compares its worst setup slack at SS and hold slack at FF with
-sign-off's. ``make handoff`` runs both. The figures of both revisions are in
-the run record Hand-off constraints read alone.
+sign-off's. ``make handoff`` runs both. The figures of all three revisions
+are in the run record Hand-off constraints read alone, and those of release
+1.1's clean build in the run record Release 1.1.
 
 Pins and supplies
 -----------------

@@ -114,3 +114,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 113,sb_top_counter,project checks of the counter revision,31.0,0.0,10.2,,,,"scan shift 48 chains (chain 46: 194 flops); four-state run; flat timing +31.0/+10.2 ps, bank 0 parity_error to its input register +522.8 ps; hold buffers 4.59%; every measured target",counter_eco.rst
 114,sb_top_counter,release run on the layout of run 107,32.2,0.0,10.2,,0,1447,"SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; counter runs pass on RTL and both netlists; coverage 100%/99.6%, mutants 30/30 and 19/20",release_bars.rst
 115,all,top views on their revision's partition views; make handoff of the three revisions again,,,,,,,"partition views the same byte for byte; the ECO and counter tops' Liberty changed (clock minimum tree path at SS 342.7 to 326.4 ps); all 14 hand-off SDC checks passed in one run",handoff_constraints.rst
+116,sb_bank,make signoff of three revisions from a clean checkout,185.1,0.0,11.0,,0,3481,SIGNOFF PASS: 28 passed; figures recorded and unchanged; GDS md5 as release 1.0,release_1_1.rst
+117,sb_credit,make signoff of three revisions from a clean checkout,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 27 passed; figures recorded and unchanged; GDS md5 as release 1.0,release_1_1.rst
+118,sb_top,make signoff of three revisions from a clean checkout,55.1,0.0,9.0,,0,1417,SIGNOFF PASS: 30 passed; figures recorded and unchanged; levels read runs 116 and 117; five planted faults caught; picture the committed one byte for byte,release_1_1.rst
+119,all,project checks of the same run,54.5,0.0,9.3,,,,scan shift of 48 chains; four-state run; flat timing (setup SS +54.5 ps; hold FF +9.3 ps); every target met,release_1_1.rst
+120,sb_bank_eco,ECO sign-off of the same run,183.3,0.0,12.8,,0,3560,"SIGNOFF PASS: 29 passed; figures recorded and unchanged; 1,075 cells added; 50 resized; 22 moved; GDS md5 as release 1.0",release_1_1.rst
+121,sb_credit_eco,ECO sign-off of the same run,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 28 passed; figures recorded and unchanged; 62 cells added; 55 resized; 36 moved; GDS md5 as release 1.0,release_1_1.rst
+122,sb_top_eco,ECO sign-off of the same run,32.2,0.0,10.2,,0,1428,SIGNOFF PASS: 30 passed; figures recorded and unchanged; 198 cells added; 61 resized; 0 moved; levels read runs 120 and 121; GDS md5 as release 1.0,release_1_1.rst
+123,all_eco,ECO project checks of the same run,31.0,0.0,10.2,,,,scan shift of 48 chains on the ECO netlists; flat timing with the ECO constraints (setup SS +31.0 ps; hold FF +10.2 ps); every target met (hold buffers 4.27/0.58/4.65%),release_1_1.rst
+124,sb_top_counter,counter sign-off of the same run,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 30 passed; figures recorded and unchanged; synthesis and cones as run 111 byte for byte; 216 added; 6 resized; 27 removed; 1 moved; GDS md5 as run 111,release_1_1.rst
+125,sb_top_counter,counter project checks of the same run,31.0,0.0,10.2,,,,scan shift 48 chains (chain 46: 194 flops); four-state run; flat timing +31.0/+10.2 ps; bank 0 parity_error to its input register +522.8 ps; hold buffers 4.59%; make signoff exit 0 after 193 minutes,release_1_1.rst
+126,all,make handoff of the three revisions on the same build,,,,,,,77 views of the three revisions the same as run 115 byte for byte (SPEF date lines aside); 14 SDC checks passed within 1.6 ps of sign-off,release_1_1.rst
+127,sb_top_counter,release run on the build of run 124,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; counter runs pass on RTL and both netlists; coverage 100%/99.6%; mutants 30/30 and 19/20; 60 minutes at seven threads,release_1_1.rst
+128,sb_top_eco,release run on the build of run 122,32.2,0.0,10.2,,0,1428,SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; levels read runs 120 and 121; 64 minutes at six threads,release_1_1.rst
