@@ -4,7 +4,7 @@ Release 1.1: three revisions from a clean checkout
 Release 1.1 adds the counter revision to the two revisions of release 1.0.1. It rests on one
 ``make signoff`` from a clean checkout that builds and signs off the base, ECO and counter
 revisions with their project checks, and on ``make handoff`` of the same build with the
-hand-off constraints check (runs 116 to 128 in the run table).
+hand-off constraints check (runs 116 to 133 in the run table).
 
 The clean build
 ---------------
@@ -178,17 +178,63 @@ partition runs of ``make signoff``:
      - 31
      - 18 of 18
      - 64
+   * - 129
+     - ``sb_bank``
+     - 4, lower priority
+     - SIGNOFF PASS
+     - 29
+     - 16 of 16
+     - 21
+   * - 130
+     - ``sb_credit``
+     - 4, lower priority
+     - SIGNOFF PASS
+     - 28
+     - 16 of 16
+     - 27
+   * - 131
+     - ``sb_top``
+     - 7
+     - SIGNOFF PASS
+     - 31
+     - 17 of 17
+     - 60
+   * - 132
+     - ``sb_bank_eco``
+     - 4
+     - SIGNOFF PASS
+     - 30
+     - 17 of 17
+     - 25
+   * - 133
+     - ``sb_credit_eco``
+     - 4
+     - SIGNOFF PASS
+     - 29
+     - 17 of 17
+     - 29
 
-The two ran side by side, with ``make handoff`` beside them for its first 16 minutes. The counter
+Runs 127 and 128 ran side by side, with ``make handoff`` beside them for its first 16 minutes. The counter
 release ran its bench with the counter's three runs on the RTL and on both netlists; coverage was
 100% of 693 lines and 99.6% of 250 branches, and mutants 30 of 30 and 19 of 20 of the control
 logic, with the one survivor of the base and ECO tops, whose reason the record of mutant
 survivors gives. No fault is planted for the counter revision, and the ECO revision lists none,
-so their fault checks were not applicable. The counter top passed its frozen check
-against the ECO revision's routed top again, and the ECO top against the base's. The DRC deck ran on the same 113 of the top's 561
-windows as a normal run.
+so their fault checks were not applicable. The counter top passed its frozen check against the
+ECO revision's routed top again, and the ECO top against the base's. The DRC deck ran on the same
+113 of the top's 561 windows as a normal run.
 
-The release runs of the base levels and of the ECO partitions were not run again on this build.
-Those of release 1.0 (runs 96 to 100) stand, since their layouts, netlists and views are byte for
-byte the same as this build's.
+The base levels' release runs followed, the partitions at lower priority beside the base top,
+and then the ECO partitions' beside the base top's end. Every release of the clean build passed
+with the figures of release 1.0's release runs (runs 96 to 101): coverage and mutants by each
+level's own bench were the bank's 30 of 30 and 20 of 20, the credit manager's 29 of 30 and 16 of
+20, and the top's 30 of 30 and 19 of 20 with 99.6% of branches, with the survivors that the record
+of mutant survivors gives reasons for. The base top's five planted faults each turned the passing
+bench into a failing one. The ECO partitions gave their base's counts and passed the frozen
+check against the base's routed partitions. The DRC deck ran on the sampled windows of a normal
+run at every level, so the windows outside the sample stay unchecked at this release too.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of the commit that declared release 1.1 (ae4d09b), with its own
+empty home folder, passed: 33 passed, 0 failed, in 15 minutes.

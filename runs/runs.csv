@@ -127,3 +127,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 126,all,make handoff of the three revisions on the same build,,,,,,,77 views of the three revisions the same as run 115 byte for byte (SPEF date lines aside); 14 SDC checks passed within 1.6 ps of sign-off,release_1_1.rst
 127,sb_top_counter,release run on the build of run 124,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; counter runs pass on RTL and both netlists; coverage 100%/99.6%; mutants 30/30 and 19/20; 60 minutes at seven threads,release_1_1.rst
 128,sb_top_eco,release run on the build of run 122,32.2,0.0,10.2,,0,1428,SIGNOFF PASS: 31 passed; record compared (18 figures); frozen check passed; levels read runs 120 and 121; 64 minutes at six threads,release_1_1.rst
+129,sb_bank,release run on the build of run 116,185.1,0.0,11.0,,0,3481,SIGNOFF PASS: 29 passed; record compared (16 figures); mutants 30/30 and 20/20; 21 minutes at four threads,release_1_1.rst
+130,sb_credit,release run on the build of run 117,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 28 passed; record compared (16 figures); mutants 29/30 and 16/20; 27 minutes at four threads,release_1_1.rst
+131,sb_top,release run on the build of run 118,55.1,0.0,9.0,,0,1417,SIGNOFF PASS: 31 passed; record compared (17 figures); five planted faults caught; levels read runs 116 and 117; 60 minutes at seven threads,release_1_1.rst
+132,sb_bank_eco,release run on the build of run 120,183.3,0.0,12.8,,0,3560,SIGNOFF PASS: 30 passed; record compared (17 figures); frozen check passed; 25 minutes at four threads,release_1_1.rst
+133,sb_credit_eco,release run on the build of run 121,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 29 passed; record compared (17 figures); frozen check passed; 29 minutes at four threads,release_1_1.rst
