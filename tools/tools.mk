@@ -33,9 +33,9 @@ define run_layout
 endef
 
 # A check script on a placed level
-# $(1) level, $(2) script
+# $(1) level, $(2) script, $(3) further settings
 define run_layout_check
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $(3) \
 	$(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | grep -v "^read \|^\[INFO\|^generated-by" ; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
