@@ -43,9 +43,10 @@ design_files = $(shell $(PYTHON) -c 'import glob, json, sys; files = []; \
 rtl_files = $(call design_files,$(call design_json,$(1)))
 
 # Partitions are blocks of the top, which synthesis times by their slow-corner views
+# A grade's top takes the grade's partitions: $(1) is the grade's suffix of a build folder.
 blocks_sb_top := $(PARTITIONS)
-block_views_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef $(foreach corner,ss tt ff,$(BUILD)/$(part)/$(part)_$(corner).lib))
-block_libs_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part)_ss.lib)
+block_views_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)$(1)/$(part).lef $(foreach corner,ss tt ff,$(BUILD)/$(part)$(1)/$(part)_$(corner).lib))
+block_libs_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)$(1)/$(part)_ss.lib)
 macro_libs_sb_bank = $(MACRO_LIB)
 
 # Record the content of a stage's inputs; the stamp is rewritten only when that content changes
@@ -55,92 +56,100 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-# Flow scripts that each stage reads
+# Flow scripts that each stage reads, with a grade's settings
+level_settings = flow/$(1)/setup.tcl $(if $(2),flow/$(1)/grade_$(2).tcl)
 floorplan_scripts = flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/partition_grid.tcl \
-  flow/lib/top_grid.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
-place_scripts = flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl
-cts_scripts = flow/lib/common.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(LAYOUT_HOOKS)
-route_scripts = flow/lib/common.tcl flow/lib/route.tcl flow/$(1)/setup.tcl $(LAYOUT_HOOKS)
-finish_scripts = flow/lib/common.tcl flow/lib/finish.tcl flow/$(1)/setup.tcl
+  flow/lib/top_grid.tcl $(level_settings) flow/$(1)/floorplan.tcl
+place_scripts = flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/checks.tcl $(level_settings)
+cts_scripts = flow/lib/common.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl $(level_settings) flow/$(1)/clock.tcl $(LAYOUT_HOOKS)
+route_scripts = flow/lib/common.tcl flow/lib/route.tcl $(level_settings) $(LAYOUT_HOOKS)
+finish_scripts = flow/lib/common.tcl flow/lib/finish.tcl $(level_settings)
 
+# Stages of one level: $(1) level, and for a grade of it $(2) the grade
+# The grade's build folder, constraints, design description and sign-off take the name LEVEL_GRADE.
 define level_rules
-RTL_$(1) := $$(call rtl_files,$(1))
+$(eval name := $(1)$(if $(2),_$(2)))
+$(eval dir := $(BUILD)/$(name))
+$(eval sdc := constraints/$(name).sdc)
+$(eval settings := BLOCK=$(1)$(if $(2), GRADE=$(2)))
+RTL_$(name) = $$(call rtl_files,$(name))
 
-$(BUILD)/$(1)/synth.md5: $(block_views_$(1)) FORCE
-	$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl $(block_libs_$(1)),$(THREADS) $(blocks_$(1)))
+$(dir)/synth.md5: $(call block_views_$(1),$(if $(2),_$(2))) $(if $(2),$(COUNTER_SOURCE)/design.json) FORCE
+	$$(call stamp,$$(RTL_$(name)) $(sdc) tools/synth.tcl $(call block_libs_$(1),$(if $(2),_$(2))),$(THREADS) $(blocks_$(1)))
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
-	@echo "synthesizing $(1)"
-	$$(call run_synthesis,$(1),$$(RTL_$(1)),$(blocks_$(1)),$(macro_libs_$(1)) $(block_libs_$(1)))
+$(dir)/synth.v: $(dir)/synth.md5
+	@echo "synthesizing $(name)"
+	$$(call run_synthesis,$(1),$$(RTL_$(name)),$(blocks_$(1)),$(macro_libs_$(1)) $(call block_libs_$(1),$(if $(2),_$(2))),$(dir),$(sdc))
 
-$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth.v $(block_views_$(1)) $(call floorplan_scripts,$(1)) constraints/$(1).sdc)
+# A grade takes the base's pins from its floorplan.
+$(dir)/floorplan.md5: $(dir)/synth.v $(if $(2),$(BUILD)/$(1)/floorplan.odb) FORCE
+	$$(call stamp,$(dir)/synth.v $(call block_views_$(1),$(if $(2),_$(2))) $(call floorplan_scripts,$(1),$(2)) $(sdc) $(if $(2),$(BUILD)/$(1)/floorplan.def))
 
-$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
-	@echo "floorplan of $(1)"
-	$$(call run_layout,$(1),floorplan.tcl)
+$(dir)/floorplan.odb: $(dir)/floorplan.md5
+	@echo "floorplan of $(name)"
+	$$(call run_layout,$(name),floorplan.tcl,$(settings))
 
-$(BUILD)/$(1)/place.md5: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(call place_scripts,$(1)) constraints/$(1).sdc)
+$(dir)/place.md5: $(dir)/floorplan.odb FORCE
+	$$(call stamp,$(dir)/floorplan.odb $(call place_scripts,$(1),$(2)) $(sdc))
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.md5
-	@echo "placement of $(1)"
-	$$(call run_layout,$(1),place.tcl)
+$(dir)/place.odb: $(dir)/place.md5
+	@echo "placement of $(name)"
+	$$(call run_layout,$(name),place.tcl,$(settings))
 
-$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/place.odb $(call cts_scripts,$(1)) constraints/$(1).sdc)
+$(dir)/cts.md5: $(dir)/place.odb FORCE
+	$$(call stamp,$(dir)/place.odb $(call cts_scripts,$(1),$(2)) $(sdc))
 
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
-	@echo "clock tree of $(1)"
-	$$(call run_layout,$(1),cts.tcl)
-	$$(call run_layout,$(1),cts_repair.tcl)
+$(dir)/cts.odb: $(dir)/cts.md5
+	@echo "clock tree of $(name)"
+	$$(call run_layout,$(name),cts.tcl,$(settings))
+	$$(call run_layout,$(name),cts_repair.tcl,$(settings))
 
-$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/cts.odb $(call route_scripts,$(1)) constraints/$(1).sdc)
+$(dir)/route.md5: $(dir)/cts.odb FORCE
+	$$(call stamp,$(dir)/cts.odb $(call route_scripts,$(1),$(2)) $(sdc))
 
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5
-	@echo "routing of $(1)"
-	$$(call run_layout,$(1),route.tcl)
+$(dir)/route.odb: $(dir)/route.md5
+	@echo "routing of $(name)"
+	$$(call run_layout,$(name),route.tcl,$(settings))
 
-$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/route.odb $(call finish_scripts,$(1)) constraints/$(1).sdc)
+$(dir)/final.md5: $(dir)/route.odb FORCE
+	$$(call stamp,$(dir)/route.odb $(call finish_scripts,$(1),$(2)) $(sdc))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.md5
-	@echo "finishing $(1)"
-	$$(call run_layout,$(1),finish.tcl)
+$(dir)/final.odb: $(dir)/final.md5
+	@echo "finishing $(name)"
+	$$(call run_layout,$(name),finish.tcl,$(settings))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) check-$(1) early-$(1) equiv-$(1) picture-$(1)
-synth-$(1): $(BUILD)/$(1)/synth.v
-floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
-place-$(1): $(BUILD)/$(1)/place.odb
-cts-$(1): $(BUILD)/$(1)/cts.odb
-route-$(1): $(BUILD)/$(1)/route.odb
-finish-$(1): $(BUILD)/$(1)/final.odb
+.PHONY: synth-$(name) floorplan-$(name) place-$(name) cts-$(name) route-$(name) finish-$(name) check-$(name) picture-$(name)
+synth-$(name): $(dir)/synth.v
+floorplan-$(name): $(dir)/floorplan.odb
+place-$(name): $(dir)/place.odb
+cts-$(name): $(dir)/cts.odb
+route-$(name): $(dir)/route.odb
+finish-$(name): $(dir)/final.odb
 
 # Hold the placed level to its floorplan and scan targets
-check-$(1): $(BUILD)/$(1)/place.odb
-	$$(call run_layout_check,$(1),scripts/check_floorplan.tcl)
+check-$(name): $(dir)/place.odb
+	$$(call run_layout_check,$(name),scripts/check_floorplan.tcl,$(settings))
 
 # Draw the placed level, and the finished one for the README (the top) and doc/images (each level)
-picture-$(1): $(BUILD)/$(1)/place.odb
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=place PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
-	@echo "wrote $(BUILD)/$(1)/place.png"
+picture-$(name): $(dir)/place.odb
+	BLOCK=$(1) BUILD_DIR=$(dir) PICTURE_STAGE=place PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(dir)/picture.log 2>&1 || { tail -20 $(dir)/picture.log; exit 1; }
+	@echo "wrote $(dir)/place.png"
 
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/lib/picture.tcl
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter sb_top,$(1)),800,360) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+$(dir)/final.png: $(dir)/final.odb flow/lib/picture.tcl
+	BLOCK=$(1) BUILD_DIR=$(dir) PICTURE_STAGE=final PICTURE_WIDTH=$(if $(filter sb_top,$(1)),800,360) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(dir)/picture.log 2>&1 || { tail -20 $(dir)/picture.log; exit 1; }
 	@echo "wrote $$@, $$$$(stat -c %s $$@) bytes"
 
-.PHONY: final-picture-$(1)
-final-picture-$(1): $(BUILD)/$(1)/final.png
-
-# Prove the placed netlist equal to the RTL
-equiv-$(1): $(BUILD)/$(1)/place.odb
-	$$(call run_equivalence,$(1),$$(RTL_$(1)),$(BUILD)/$(1)/place_equiv.v)
+.PHONY: final-picture-$(name)
+final-picture-$(name): $(dir)/final.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Prove the placed netlist equal to the RTL
+$(foreach level,$(LEVELS),equiv-$(level)): equiv-%: $(BUILD)/%/place.odb
+	$(call run_equivalence,$*,$(RTL_$*),$(BUILD)/$*/place_equiv.v)
 
 # Count the cells of each stage by the step that added them
 CENSUS_STAGES := floorplan place clock_tree cts route final
@@ -160,18 +169,22 @@ $(foreach level,$(LEVELS),census-$(level)): census-%: $(BUILD)/%/final.odb
 VIEW_STAGE ?= place
 
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS)
-	@echo "views of $(1) from its $(2) stage"
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=slow VIEW_STAGE=$(2))
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=typical VIEW_STAGE=$(2))
-	$$(call run_layout,$(1),abstract.tcl,VIEW_CORNER=fast VIEW_STAGE=$(2))
+$(eval dir := $(BUILD)/$(1)$(if $(3),_$(3)))
+$(eval settings := BLOCK=$(1)$(if $(3), GRADE=$(3)))
+$(dir)/$(1).lef $(dir)/$(1)_ss.lib $(dir)/$(1)_tt.lib $(dir)/$(1)_ff.lib &: $(dir)/$(2).odb flow/lib/abstract.tcl constraints/$(1)$(if $(3),_$(3)).sdc $(LAYOUT_HOOKS)
+	@echo "views of $(1)$(if $(3),_$(3)) from its $(2) stage"
+	$$(call run_layout,$(1)$(if $(3),_$(3)),abstract.tcl,$(settings) VIEW_CORNER=slow VIEW_STAGE=$(2))
+	$$(call run_layout,$(1)$(if $(3),_$(3)),abstract.tcl,$(settings) VIEW_CORNER=typical VIEW_STAGE=$(2))
+	$$(call run_layout,$(1)$(if $(3),_$(3)),abstract.tcl,$(settings) VIEW_CORNER=fast VIEW_STAGE=$(2))
 
-.PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/$(1).lef
+.PHONY: abstract-$(1)$(if $(3),_$(3))
+abstract-$(1)$(if $(3),_$(3)): $(dir)/$(1).lef
 endef
 
 $(foreach part,$(PARTITIONS),$(eval $(call view_rules,$(part),$(VIEW_STAGE))))
 $(eval $(call view_rules,sb_top,final))
+
+include grade/grade.mk
 
 # Early sign-off of each placed level
 early: $(foreach level,$(LEVELS),early-$(level))

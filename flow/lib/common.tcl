@@ -34,10 +34,15 @@ set slow_libraries $libraries(slow)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4_* DFFLQN* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFL*
                     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
-# Level settings
+# Level settings, and a grade's own settings over them
 set macro_lefs {}
 set macro_libraries {}
 source flow/$block/setup.tcl
+set grade ""
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+  source flow/$block/grade_$grade.tcl
+}
 
 # Read the kit and the macros
 proc read_views {} {
@@ -81,9 +86,9 @@ proc macro_views {corner} {
 # Constraints and wire values
 # Lines that name no object only warn in the timer, so they are kept for the flow checks.
 proc read_constraints {} {
-  global block platform sdc_unmatched
+  global block grade platform sdc_unmatched
   with_output_to_variable sdc_messages {
-    read_sdc constraints/$block.sdc
+    read_sdc constraints/$block[expr {$grade eq "" ? "" : "_$grade"}].sdc
   }
   puts -nonewline $sdc_messages
   set sdc_unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_messages]

@@ -12,6 +12,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner
+if {[info exists vt_swap_first]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

@@ -79,11 +79,65 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source $grid_script
 pdngen
 
-# Place the pins clear of the grid's straps, those that the level fixes first
-if {[info procs place_level_pins] ne ""} {
-  place_level_pins
+# Take the pins of another floorplan
+# A grade must keep the base's pins, which the pin placer would move for another netlist.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set stream [open $def_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != [$block getDbUnitsPerMicron]} {
+    error "copy_pins: $def_file has other units than the database"
+  }
+  set copied 0
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  foreach line [split $section "\n"] {
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      continue
+    }
+    if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      continue
+    }
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins: the netlist has no port $name"
+    }
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$copied != $signals} {
+    error "copy_pins: $copied pins copied from $def_file for $signals signal ports"
+  }
+  puts "floorplan: $copied pins copied from $def_file"
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# Place the pins clear of the grid's straps, those that the level fixes first
+if {[info exists pins_from]} {
+  copy_pins $pins_from
+} else {
+  if {[info procs place_level_pins] ne ""} {
+    place_level_pins
+  }
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+}
 
 # Swap in the scan flops
 swap_scan_flops

@@ -15,6 +15,9 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # Long routes between the partitions break the slew limit where placement's estimate saw none.
 repair_design -slew_margin 25 -cap_margin 10
+if {[info exists vt_swap_first]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement

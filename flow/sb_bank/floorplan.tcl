@@ -4,6 +4,9 @@
 set rows_height [expr {$core_rows * $row_height}]
 set width [expr {($scan_cell_area * $placement_growth + $macro_area) / $target_utilization / $rows_height}]
 set width [expr {ceil($width / $die_grid_x) * $die_grid_x}]
+if {[info exists die_width]} {
+  set width $die_width
+}
 create_die $width $rows_height
 puts "bank core [format %.3f $width] x [format %.3f $rows_height] um"
 
