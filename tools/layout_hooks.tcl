@@ -10,10 +10,10 @@ set abstract_options {-edge_detail 2.0}
 
 # Repair slew, setup and hold on extracted routes, and route the changes
 proc repair_on_routes {} {
-  global platform setup_margin hold_margin hold_repair_options min_routing_layer max_routing_layer route_iterations
+  global platform setup_margin hold_margin slew_margin hold_repair_options min_routing_layer max_routing_layer route_iterations
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -design_args {-slew_margin 25 -cap_margin 10} -hold_args $hold_repair_options \
+    -design_args [list -slew_margin $slew_margin -cap_margin 10] -hold_args $hold_repair_options \
     -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
                    -droute_end_iter $route_iterations]
 }
