@@ -49,7 +49,8 @@ block_views_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)$(1)/$(part).l
 block_libs_sb_top = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)$(1)/$(part)_ss.lib)
 macro_libs_sb_bank = $(MACRO_LIB)
 
-# Record the content of a stage's inputs; the stamp is rewritten only when that content changes
+# Record the content of a stage's inputs and its thread count; the stamp is rewritten only when they change
+# The tools give the same result again only at the same thread count.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo "$(2)"; md5sum $(1); } > $@.new
@@ -83,21 +84,21 @@ $(dir)/synth.v: $(dir)/synth.md5
 
 # A grade takes the base's pins from its floorplan.
 $(dir)/floorplan.md5: $(dir)/synth.v $(if $(2),$(BUILD)/$(1)/floorplan.odb) FORCE
-	$$(call stamp,$(dir)/synth.v $(call block_views_$(1),$(if $(2),_$(2))) $(call floorplan_scripts,$(1),$(2)) $(sdc) $(if $(2),$(BUILD)/$(1)/floorplan.def))
+	$$(call stamp,$(dir)/synth.v $(call block_views_$(1),$(if $(2),_$(2))) $(call floorplan_scripts,$(1),$(2)) $(sdc) $(if $(2),$(BUILD)/$(1)/floorplan.def),$(THREADS))
 
 $(dir)/floorplan.odb: $(dir)/floorplan.md5
 	@echo "floorplan of $(name)"
 	$$(call run_layout,$(name),floorplan.tcl,$(settings))
 
 $(dir)/place.md5: $(dir)/floorplan.odb FORCE
-	$$(call stamp,$(dir)/floorplan.odb $(call place_scripts,$(1),$(2)) $(sdc))
+	$$(call stamp,$(dir)/floorplan.odb $(call place_scripts,$(1),$(2)) $(sdc),$(THREADS))
 
 $(dir)/place.odb: $(dir)/place.md5
 	@echo "placement of $(name)"
 	$$(call run_layout,$(name),place.tcl,$(settings))
 
 $(dir)/cts.md5: $(dir)/place.odb FORCE
-	$$(call stamp,$(dir)/place.odb $(call cts_scripts,$(1),$(2)) $(sdc))
+	$$(call stamp,$(dir)/place.odb $(call cts_scripts,$(1),$(2)) $(sdc),$(THREADS))
 
 $(dir)/cts.odb: $(dir)/cts.md5
 	@echo "clock tree of $(name)"
@@ -105,14 +106,14 @@ $(dir)/cts.odb: $(dir)/cts.md5
 	$$(call run_layout,$(name),cts_repair.tcl,$(settings))
 
 $(dir)/route.md5: $(dir)/cts.odb FORCE
-	$$(call stamp,$(dir)/cts.odb $(call route_scripts,$(1),$(2)) $(sdc))
+	$$(call stamp,$(dir)/cts.odb $(call route_scripts,$(1),$(2)) $(sdc),$(THREADS))
 
 $(dir)/route.odb: $(dir)/route.md5
 	@echo "routing of $(name)"
 	$$(call run_layout,$(name),route.tcl,$(settings))
 
 $(dir)/final.md5: $(dir)/route.odb FORCE
-	$$(call stamp,$(dir)/route.odb $(call finish_scripts,$(1),$(2)) $(sdc))
+	$$(call stamp,$(dir)/route.odb $(call finish_scripts,$(1),$(2)) $(sdc),$(THREADS))
 
 $(dir)/final.odb: $(dir)/final.md5
 	@echo "finishing $(name)"
@@ -202,8 +203,8 @@ ci-flow: place-sb_bank check-sb_bank equiv-sb_bank
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS := 4
 
-# The counter revision's checks run on its patched copy, without coverage and mutants, which only
-# make signoff runs for it.
+# The counter revision and the 900 MHz grade run on the patched copy, without coverage and mutants,
+# which only make signoff runs for them.
 CI_COUNTER_CHECKS := lock,design,bench
 
 ci-signoff: counter-source
@@ -213,11 +214,13 @@ ci-signoff: counter-source
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/$$level \
 	    > $(BUILD)/ci/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	echo "function checks of sb_top_counter: $(CI_COUNTER_CHECKS)"; \
-	signoff run signoff/sb_top_counter.toml --only $(CI_COUNTER_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/sb_top_counter \
-	  > $(BUILD)/ci/sb_top_counter.log 2>&1 & pids="$$pids $$!"; \
+	for revision in sb_top_counter $(GRADE_LEVELS); do \
+	  echo "function checks of $$revision: $(CI_COUNTER_CHECKS)"; \
+	  signoff run signoff/$$revision.toml --only $(CI_COUNTER_CHECKS) -j $(CI_JOBS) --out $(BUILD)/ci/$$revision \
+	    > $(BUILD)/ci/$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS) sb_top_counter; do cat $(BUILD)/ci/$$level.log; done; \
+	for level in $(LEVELS) sb_top_counter $(GRADE_LEVELS); do cat $(BUILD)/ci/$$level.log; done; \
 	exit $$status
 
 ci: ci-signoff ci-flow early
@@ -233,7 +236,17 @@ SIGNOFF_JOBS := 6
 SIGNOFF_ARGS ?=
 
 signoff: $(foreach part,$(PARTITIONS),finish-$(part))
-	$(MAKE) VIEW_STAGE=final finish-sb_top final-picture-sb_top
+	$(MAKE) VIEW_STAGE=final finish-sb_top final-picture-sb_top finish-sb_top_900 final-picture-sb_top_900
+	@rm -f $(BUILD)/signoff-base.status $(BUILD)/signoff-grade.status
+	$(MAKE) signoff-base signoff-grade
+	@status=0; for chain in base grade; do \
+	  test "$$(cat $(BUILD)/signoff-$$chain.status 2>/dev/null)" = 0 || { echo "sign-off of the $$chain chain failed"; status=1; }; \
+	done; exit $$status
+
+# The base, ECO and counter revisions, one after the other on the base's layouts
+# Each chain writes its status and exits 0, so that make -j2 runs the grade's beside it to the end.
+.PHONY: signoff-base signoff-grade
+signoff-base:
 	@status=0; pids=""; \
 	for level in $(PARTITIONS); do \
 	  echo "sign-off of $$level"; \
@@ -249,7 +262,11 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-project-checks || status=1; \
 	$(MAKE) counter-signoff || status=1; \
-	exit $$status
+	echo $$status > $(BUILD)/signoff-base.status
+
+# The 900 MHz grade on its own layouts
+signoff-grade:
+	@$(MAKE) --no-print-directory grade-signoff-runs; echo $$? > $(BUILD)/signoff-grade.status
 
 # Hand-off views of every revision, from the finished levels and their sign-off runs
 # A revision is added by one call: $(1) revision, $(2) its levels, $(3) suffix of their build

@@ -17,6 +17,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test mode
+# scan_en is held by case analysis in the sign-off modes only.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {

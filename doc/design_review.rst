@@ -242,6 +242,70 @@ after release 1.0. The findings are numbered on from the review of the plan.
      - +test=counter_writes (four errors counted before, inside and after the
        window of a write, with the count near 0, near 255 and in between)
 
+Review of the 900 MHz grade
+===========================
+
+The plan for the 900 MHz grade was reviewed in the same way, by recomputing
+its budgets and limits across the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The base gives the credit manager its dispatch inputs at 560 ps against
+       500 ps at the top, and the path reads +92.6 ps in the partition and
+       +55.1 ps at the top, so the top spends about 98 ps between the pins.
+       A partition budget of 444 + 60 ps would let the partition pass while
+       the top failed the same path by about 28 ps.
+     - high
+     - The grade's credit manager takes its dispatch inputs at 542 ps (444 +
+       98), and the logic must be about 16% faster than the base's.
+     - sign-off of the grade's top and credit manager, and the grade's flat
+       timing with the paths through the credit manager's dispatch pins
+   * - 19
+     - The projected slack was scaled from the base, whose limits (5 ps of
+       hold uncertainty, 80 ps of transition) are looser than the grade's.
+       Scaled from the counter revision, the dispatch path starts at about
+       -52 ps at the top, not -28 ps.
+     - medium
+     - The plan scales from the counter revision's sign-off and plans the
+       closure for about 52 ps at the top.
+     - the grade's first placed timing at SS, compared with the projection
+       in the run record 900 MHz grade
+   * - 20
+     - A register stage between the dispatch pins and the throttle puts two
+       cycles of dispatch in flight, so a class needs 12 free credits to
+       release dispatch, and the fence and atomic pools hold 8.
+     - medium
+     - No register stage is added on the credit check. It closes by
+       implementation.
+     - +test=ordering, +test=limits and the random runs at 1.110 ns, in the
+       bench of every level of the grade
+   * - 21
+     - At 1 ps precision a 1.111 ns clock runs at 1.112 ns, while the
+       counter's model converts time to cycles at 1.111 ns, so the model's
+       write window slips one cycle every 1.24 us.
+     - medium
+     - The grade's period is 1.110 ns, whose half period is a whole number
+       of picoseconds.
+     - the counter's runs (+test=counter, +test=counter_writes,
+       +test=counter_resets) in the grade's bench at 1.110 ns
+   * - 22
+     - The grade's only area bound is the fixed outline, which it always
+       meets, so timing repair at 1.110 ns could take the credit manager past
+       60.5% utilization while every locked limit passes.
+     - low
+     - The project's utilization check (54% and 58%, each within 2.5 points)
+       applies to the grade, and threshold-voltage swaps come before upsizing
+       and buffering.
+     - the grade's project checks (measured targets)
+
 Where the covering runs stand
 =============================
 

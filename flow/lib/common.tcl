@@ -35,6 +35,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4_* DFFLQN* DFFLQx4_*
                     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Level settings, and a grade's own settings over them
+# Repair keeps a quarter of the slew limit in hand, so that the ECO's tighter limit needs little work.
+set slew_margin 25
 set macro_lefs {}
 set macro_libraries {}
 source flow/$block/setup.tcl

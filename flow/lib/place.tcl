@@ -18,9 +18,8 @@ foreach {clock chains first_port} $scan_chains {
 buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
-# A quarter of the slew limit is kept in hand, so that the ECO's tighter limit needs little work.
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # Legalize
 detailed_placement

@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 
 # Repair on global routes
 # Long routes between the partitions break the slew limit where placement's estimate saw none.
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 if {[info exists vt_swap_first]} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 }

@@ -68,9 +68,12 @@ proc pick_branch {aim} {
 # Drive each SRAM's clock pins from a buffer of its own beside them
 # One buffer for both SRAMs left 156 ps of slew on 56 um of wire and 100 fF.
 set sram_buffers {}
+if {![info exists sram_clock_buffer]} {
+  set sram_clock_buffer BUFx12f_ASAP7_75t_R
+}
 foreach inst $srams {
   set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

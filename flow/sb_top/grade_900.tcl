@@ -13,5 +13,8 @@ foreach partition $partitions {
 set pins_from build/sb_top/floorplan.def
 
 # Repair
+# The grade starts at the ECO's 65 ps slew limit, so it keeps the ECO's 10% of it in hand, not a
+# quarter. A quarter doubled the slew buffers of the partitions and took the bank past its utilization.
+set slew_margin 10
 # Threshold-voltage swaps keep the footprint, so they go before sizing and buffering.
 set vt_swap_first 1
