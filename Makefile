@@ -288,6 +288,7 @@ endef
 $(eval $(call handoff_revision,base,$(LEVELS),,,base,$(foreach level,$(LEVELS),finish-$(level) abstract-$(level))))
 $(eval $(call handoff_revision,eco,$(LEVELS),_eco,_eco,eco,eco))
 $(eval $(call handoff_revision,counter,sb_top,_counter,_eco,eco,counter-eco counter-abstract))
+$(eval $(call handoff_revision,grade,$(LEVELS),_900,_900,grade,grade-layout $(addprefix abstract-,$(GRADE_LEVELS))))
 
 # Copy the layout, abstract, timing models, netlist and parasitics of one level
 # $(1) revision; the shell loop gives the level

@@ -112,6 +112,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$ring -max 4000 [get_ports {ring_out*}]
   set_output_delay {*}$ring -min 0 [get_ports {ring_out*}]
 
+  # Scan ports of the ring clock, at the functional mode's shares of the ring period
+  set_input_delay {*}$ring -max [expr {0.48 * 10000}] [get_ports {scan_in[47]}]
+  set_output_delay {*}$ring -max [expr {0.50 * 10000}] [get_ports {scan_out[47]}]
+
   # Reset and test
   set_input_delay {*}$core -max [expr {0.48 * $period}] [get_ports [concat rst_n scan_en $core_scan_in]]
   set_input_delay {*}$core -min 0 [get_ports [concat rst_n scan_en $core_scan_in]]

@@ -12,6 +12,11 @@ foreach partition $partitions {
 # The grade drops into the base's place, so it takes the base's pins.
 set pins_from build/sb_top/floorplan.def
 
+# Clock tree
+# At 60 um between tree cells three trunk pins reached 80 ps of slew at SS in sign-off, over the
+# grade's 65 ps, so no tree wire runs longer than 40 um.
+set clock_buffer_distance 40
+
 # Repair
 # The grade starts at the ECO's 65 ps slew limit, so it keeps the ECO's 10% of it in hand, not a
 # quarter. A quarter doubled the slew buffers of the partitions and took the bank past its utilization.
