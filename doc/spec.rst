@@ -1086,3 +1086,164 @@ Chains never mix clock domains, so no lockup latch is needed, and the top's
 ``ring_clk`` flops have chains of their own. No chain ends on the first stage
 of a synchronizer. ``scan_en`` drives the test enable of every clock gate and
 gets a buffer tree of its own.
+
+900 MHz grade
+=============
+
+The 900 MHz grade is a second implementation of the counter revision's
+function, for a derivative core whose clock runs at 900 MHz at SS, 0.63 V,
+100 C. Its core period is 1.110 ns (900.9 MHz), because a half period of
+0.555 ns is a whole number of picoseconds at the testbench's 1 ps precision.
+It drops into the same place in the core: the top's outline, pins and pin
+order, the partitions' outlines and positions, the channel, the M7
+reservation and the power grid are the base's. The ring clock and scan shift
+stay at 100 MHz. Every rate is counted per cycle, so the throughput goals of
+2.0 commits and 4.0 drains a cycle and the fence release within 7 cycles
+stand unchanged.
+
+The grade's limits are the base's with 10 ps of hold uncertainty and 65 ps of
+maximum transition, the rules of the ECO revision. Each SRAM is taken at
+1.69 mW, its 1.5 mW scaled from 800 to 900 MHz. The port budgets keep the
+base's share of the period, because the core around the block runs at the
+same clock.
+
+Dispatch credit check at 1.110 ns
+---------------------------------
+
+The credit check stays one cycle. A register stage on it would put two cycles
+of dispatch in flight, so a class would need 12 free credits where the fence
+and atomic pools hold 8, and those classes would never dispatch again.
+
+The top spends about 98 ps between its dispatch pins and the credit manager's.
+In the base, the credit manager takes these inputs at 560 ps against 500 ps at
+the top, and the path reads +92.6 ps in the partition and +55.1 ps at the top.
+That time does not shrink with the period, so the grade's credit manager takes
+its dispatch inputs at 542 ps (444 + 98).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Left, ps
+   * - Clock period
+     - 1,110
+     - 1,110
+   * - Input delay of the dispatch pins (40%)
+     - 444
+     - 666
+   * - Setup uncertainty
+     - 30
+     - 636
+   * - Setup of the scan flop (``SDFHx1`` at SS), about
+     - 36
+     - 600
+   * - Clock derate on the capture side, about
+     - 15
+     - 585
+   * - The top's port buffer and wire to the partition
+     - 98
+     - 487
+   * - Logic at 5% data derate, at most (487 / 1.05)
+     -
+     - 464
+
+The base holds this logic to about 550 ps, so the grade's must be about 16%
+faster. Scaled from the counter revision's sign-off, the dispatch path loses
+84 ps (140 ps of period, of which its input delay gives back 56 ps), so it
+starts at about -52 ps at the top. It is closed by implementation: synthesis
+at the grade's period, threshold-voltage swaps and sizing on the paths that
+need them, and placement of the dispatch logic toward the credit manager's
+north pins.
+
+Paths between levels
+--------------------
+
+A partition's port budget is the base's share of the period. Where a path
+passes the top's edge strips without a register, the partition adds the top's
+fixed delay to the top's pin budget, as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Partition
+     - Ports
+     - Base (ps)
+     - Grade (ps)
+   * - ``sb_credit``
+     - ``disp_valid``, ``disp_class``, ``disp_rob_tag`` (in)
+     - 560
+     - 542 (40% + 98)
+   * - ``sb_credit``
+     - ``disp_throttle`` (out)
+     - 725
+     - 655 (50% + 100)
+   * - ``sb_credit``
+     - ``report_*`` (in)
+     - 350
+     - 310.8 (28%)
+   * - ``sb_credit``
+     - ``return_*`` (in), ``order_*``, ``oldest_*``, ``scan_out`` (out)
+     - 800
+     - 710.4 (64%)
+   * - ``sb_credit``
+     - ``drain_epoch*`` (out)
+     - 900
+     - 799.2 (72%)
+   * - ``sb_credit``
+     - reserves, ``rst_n``, ``scan_en``, ``scan_in`` (in)
+     - 600
+     - 532.8 (48%)
+   * - ``sb_bank``
+     - ``cmt_*`` (in)
+     - 500
+     - 444 (40%)
+   * - ``sb_bank``
+     - ``drain_valid``, ``drain_addr``, ``drain_data``, ``drain_mask`` (out)
+     - 600
+     - 544 (40% + 100)
+   * - ``sb_bank``
+     - ``drain_ready``, ``drain_ack`` (in)
+     - 650
+     - 582.8 (48% + 50)
+   * - ``sb_bank``
+     - ``return_*`` (out)
+     - 900
+     - 799.2 (72%)
+   * - ``sb_bank``
+     - ``drain_epoch*`` (in), ``entry_*``, ``parity_error``, ``scan_out``
+       (out)
+     - 800
+     - 710.4 (64%)
+   * - ``sb_bank``
+     - ``drain_watermark``, ``rst_n``, ``scan_en``, ``scan_in`` (in)
+     - 600
+     - 532.8 (48%)
+
+Flat timing across the levels checks that the top honours these budgets.
+
+SRAM timing and supply
+----------------------
+
+The SRAM read data (218 ps after the clock in the macro's model) still goes
+through the parity check into the drain output register within the shorter
+cycle, and every SRAM input comes straight from a register. The SRAM clock
+pins keep their early clock, and their two clock buffers are built at SLVT,
+because at RVT they left 77 ps of slew at the SRAM pins. With the SRAMs at
+1.69 mW the bank's static drop stays under its 1.5% share.
+
+Threshold-voltage plan
+----------------------
+
+Every logic cell may be RVT, LVT or SLVT. Synthesis maps at SS with all three
+flavours and picks by its own estimate. After the clock tree and again on the
+global routes, setup repair first swaps flavours on the failing paths, which
+keeps every footprint, and only then sizes cells and adds buffers. Hold repair
+adds RVT buffers. Flip-flops stay on their scan twins, and the clock tree
+cells are placed by the tree builder, apart from the bank's SRAM clock
+buffers. SLVT is held to 28% of the cells at each level, and utilization to
+the base's 54% (bank) and 58% (credit manager), each within 2.5 points,
+because the grade does not grow an outline. The shares at each level are in
+the README's table for the grade.

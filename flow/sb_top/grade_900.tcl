@@ -16,6 +16,10 @@ set pins_from build/sb_top/floorplan.def
 # At 60 um between tree cells three trunk pins reached 80 ps of slew at SS in sign-off, over the
 # grade's 65 ps, so no tree wire runs longer than 40 um.
 set clock_buffer_distance 40
+# The tree's root then stands 87 um from the clk pin, and that wire reached 69 ps of slew, so it
+# gets a repeater halfway. Repeaters on every clock wire over 40 um cost 63 ps of setup at the
+# banks' drain_ready pins.
+set clock_root_repeater {clk BUFx12f_ASAP7_75t_R}
 
 # Repair
 # The grade starts at the ECO's 65 ps slew limit, so it keeps the ECO's 10% of it in hand, not a
