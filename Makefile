@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 PARTITIONS := sb_bank sb_credit
 LEVELS := $(PARTITIONS) sb_top
+GRADE_LEVELS := $(addsuffix _900,$(LEVELS))
 
 empty :=
 space := $(empty) $(empty)
@@ -155,7 +156,7 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%: $(BUILD)/%/place.odb
 # Count the cells of each stage by the step that added them
 CENSUS_STAGES := floorplan place clock_tree cts route final
 
-$(foreach level,$(LEVELS),census-$(level)): census-%: $(BUILD)/%/final.odb
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),census-$(level)): census-%: $(BUILD)/%/final.odb
 	@mkdir -p $(BUILD)/$*/census
 	@for stage in $(CENSUS_STAGES); do \
 	  CENSUS_STAGE=$$stage $(call run_layout_check,$*,scripts/cell_list.tcl) || exit 1; \
