@@ -75,6 +75,14 @@ scheme = "qualified"
 from = ["u_registers.core_read_data"]
 reason = "held while the acknowledge is high, and read only after the synchronized acknowledge"
 
+# Planted fault of the counter, run at a release: errors counted in the cycle of a write are lost.
+# The counter exists only in the patched copy, so the patch applies to build/counter/rtl, which
+# the bench reads.
+[[fault]]
+patch = "tests/cases/fault_counter_write_drops_errors.patch"
+fails = "bench:run/test=counter_writes"
+release = true
+
 # The counter is added to the ECO revision's routed top, which keeps its pins and clock tree
 [frozen]
 start = "build/sb_top_eco/final.def"

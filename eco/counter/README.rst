@@ -22,6 +22,8 @@ make applies to a copy of ``rtl/`` and ``tb/`` in ``build/counter/``:
      - the reference model and the testbench's tests of the counter
    * - ``design.json``
      - the revision's design description, which names the patched copy and its tests
+   * - ``mutants.toml``
+     - a working configuration that draws mutants in the register file alone (not a sign-off)
 
 Building it
 ===========
@@ -44,6 +46,78 @@ and ``final.gds``, the timing reports ``eco_before``, ``eco_placed``, ``eco_repa
 the revision, the four-state run of the patched RTL, flat timing with the ECO's constraints
 (with the paths from bank 0's pin), the targets that sign-off does not measure, and the figures
 before and after the ECO.
+
+Testbench runs
+==============
+
+The revision's bench is the base testbench with ``tb.patch`` applied. The reference model keeps
+every history of the count that the ports allow, so a read is checked exactly outside the window
+of a write and against each legal order inside it. The bench may hold twelve runs, and the
+revision runs these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``, ``ordering``, ``coalesce``, ``limits``, ``ring``, ``resets``
+     - the base's directed runs, unchanged
+   * - ``+test=counter``
+     - errors on each bank, four in one cycle, held drains counted once, saturation at 255
+   * - ``+test=counter_writes``
+     - the subtract rule, the write-back of a value read, and four errors at 16 offsets around a
+       write, with the cycle in which the write landed
+   * - ``+test=counter_resets +ring_start_ns=1.3``
+     - core and ring resets during accesses to the count, and a core reset that lasts from just
+       after a read is performed until after its reply
+   * - ``+test=random +seed=1``
+     - the base's random run
+   * - ``+test=counter_random +seed=2 +ring_start_ns=0.7``
+     - random traffic with parity errors injected on random banks, random reads and writes of
+       the count, saturation and both resets, after a sweep of four errors across the write's
+       landing cycle
+   * - ``+test=counter_random +seed=3 +ring_period_ns=10.004``
+     - the same with a ring period of 10.004 ns, so that the ring clock's edges move along the
+       core cycle through the run
+
+``+ring_start_ns`` moves the ring clock's first edge (default 1.7 ns) and ``+ring_period_ns``
+sets its period (default 10 ns). The values used keep every rising edge of the ring clock off
+the core clock's rising edges, at 1.25 ns and at 1.110 ns. With a period that is a whole number
+of core cycles, the start only moves the ring edges to another point of the core cycle.
+
+The base has six random seeds. Seeds 4 to 6 gave way to the three directed counter runs, and
+seeds 2 and 3 give way to the two ``counter_random`` runs, because the bench holds twelve runs
+and the counter needs a random run at two more ring phases. Each ``counter_random`` run keeps the
+random run's traffic, resets, pass-through frames and register accesses, so seed 1 stays as the
+base's own random run. The twelve runs take about 12 s of simulation together, against the 40 s
+that the bench is allowed, and every run also passes with ``+period_ns=1.110`` for the 900 MHz
+grade.
+
+Parity errors are injected with PARITY_INJECT. Commits are held while an arming write is in
+flight, because an arming write in the cycle of a commit may apply to that commit or the next
+one, and the model could not tell which store carries the error.
+
+Each write to the count with errors inside its window prints the side of the write on which
+they were counted, as the next read tells it, and each ``counter_random`` run ends with the
+range of cycles in which its writes landed. At 1.25 ns with a 10 ns ring period a write lands
+in the 12th core cycle after its window opens, whatever the ring clock's start. The 10.004 ns
+period moves it between the 11th and the 12th, and at 1.110 ns it lands in the 13th or 14th of
+63 or 64. The rest of the window is the acknowledge's way back, so no run sees a write land late
+in its window.
+
+Mutants in the counter
+----------------------
+
+The sign-off draw rarely falls in the counter, so ``mutants.toml`` keeps the partitions and the
+top's other blocks as written and draws in ``sb_top_registers`` and the top's own glue logic:
+
+.. code-block:: sh
+
+   make counter-source
+   signoff run eco/counter/mutants.toml --only mutants --seed 1 --out build/counter-mutants/1 -j 4
+
+Use a new ``--out`` folder for each seed.
 
 The stage
 =========
