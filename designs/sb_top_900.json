@@ -55,10 +55,10 @@
       "+test=resets",
       "+test=counter",
       "+test=counter_writes",
-      "+test=counter_resets",
+      "+test=counter_resets +ring_start_ns=1.3",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=counter_random +seed=2 +ring_start_ns=0.7",
+      "+test=counter_random +seed=3 +ring_period_ns=10.004"
     ]
   },
   "spec": "doc/spec.rst",
