@@ -242,7 +242,9 @@ signoff: $(foreach part,$(PARTITIONS),finish-$(part))
 	$(MAKE) signoff-base signoff-grade
 	@status=0; for chain in base grade; do \
 	  test "$$(cat $(BUILD)/signoff-$$chain.status 2>/dev/null)" = 0 || { echo "sign-off of the $$chain chain failed"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory revision-figures || status=1; \
+	exit $$status
 
 # The base, ECO and counter revisions, one after the other on the base's layouts
 # Each chain writes its status and exits 0, so that make -j2 runs the grade's beside it to the end.

@@ -59,3 +59,23 @@ grade-project-checks:
 	$(MAKE) --no-print-directory measure-targets BUILD=$(GRADE_CHECKS)/levels CHECKS=$(GRADE_CHECKS) \
 	  || { echo "== grade measure-targets FAILED"; status=1; }; \
 	exit $$status
+
+# Table of the grade's figures beside the counter revision and the base, from their sign-off runs
+# The credit manager's dispatch path alone is timed for each revision, and the table goes to
+# build/checks/grade/revision_figures.rst. REVISION_REPORTS can name other folders of runs.
+REVISION_REPORTS ?=
+CREDIT_RUNS := sb_credit sb_credit_eco sb_credit_900
+
+.PHONY: revision-figures
+revision-figures:
+	@mkdir -p $(GRADE_CHECKS)/dispatch
+	@for run in $(CREDIT_RUNS); do \
+	  DISPATCH_RUN=$$run DISPATCH_SDC=constraints/$$run.sdc BUILD_DIR=$(BUILD) \
+	    sta -threads 1 -no_init -no_splash -exit scripts/dispatch_path.tcl > $(GRADE_CHECKS)/dispatch/$$run.log 2>&1 \
+	    || { tail -3 $(GRADE_CHECKS)/dispatch/$$run.log; exit 1; }; \
+	  grep "^dispatch path" $(GRADE_CHECKS)/dispatch/$$run.log; \
+	done
+	$(PYTHON) scripts/revision_figures.py --build $(BUILD) --dispatch-logs $(GRADE_CHECKS)/dispatch $(REVISION_REPORTS) \
+	  --flat base=$(BUILD)/checks/flat_timing --flat counter=$(BUILD)/checks/counter/flat_timing \
+	  --flat grade=$(GRADE_CHECKS)/flat_timing > $(GRADE_CHECKS)/revision_figures.rst
+	@echo "revision figures: $(GRADE_CHECKS)/revision_figures.rst"

@@ -19,8 +19,8 @@ def fail(message):
     sys.exit(1)
 
 
-def report_figures(build, run):
-    path = build / "signoff" / run / "report.json"
+def report_figures(reports, run):
+    path = reports / run / "report.json"
     if not path.is_file():
         fail(f"cannot read {path}")
     return json.loads(path.read_text())["figures"]
@@ -46,8 +46,8 @@ def vt_shares(build, run):
     return {flavour: 100.0 * count / total for flavour, count in counts.items()}
 
 
-def worst_slew(build, run):
-    path = build / "signoff" / run / "timing" / "func" / "SS" / "max_slew.rpt"
+def worst_slew(reports, run):
+    path = reports / run / "timing" / "func" / "SS" / "max_slew.rpt"
     if not path.is_file():
         fail(f"cannot read {path}")
     rows = re.findall(r"^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)", path.read_text(), re.M)
@@ -56,8 +56,8 @@ def worst_slew(build, run):
     return 1000.0 * max(float(slew) for _, slew in rows)
 
 
-def top_dispatch(build, run):
-    path = build / "signoff" / run / "timing" / "func" / "SS" / "setup.rpt"
+def reported_dispatch(reports, run):
+    path = reports / run / "timing" / "func" / "SS" / "setup.rpt"
     if not path.is_file():
         fail(f"cannot read {path}")
     for block in path.read_text().split("\nStartpoint: ")[1:]:
@@ -78,43 +78,48 @@ def credit_dispatch(logs, run):
     return float(match.group(1))
 
 
-def flat_figures(path):
+def flat_figure(path, check):
     if not path.is_file():
         fail(f"cannot read {path}")
-    text = path.read_text()
-    match = re.search(r"^flat func\s+\S+\s+(setup|hold)\s+wns\s+(-?[0-9.]+) ps", text, re.M)
+    match = re.search(rf"^flat func\s+\S+\s+{check}\s+wns\s+(-?[0-9.]+) ps", path.read_text(), re.M)
     if not match:
-        fail(f"no flat figure in {path}")
-    return float(match.group(2))
+        fail(f"no flat {check} figure in {path}")
+    return float(match.group(1))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", type=Path)
     parser.add_argument("--dispatch-logs", required=True, type=Path, help="folder of the dispatch path logs, one per run")
+    parser.add_argument("--reports", action="append", default=[], metavar="REVISION=FOLDER",
+                        help="folder of a revision's sign-off runs; default build/signoff")
     parser.add_argument("--flat", action="append", default=[], metavar="REVISION=FOLDER",
                         help="flat timing folder of a revision, with func_SS.log and func_FF.log")
     args = parser.parse_args()
     flat = dict(item.split("=", 1) for item in args.flat)
+    reports = {revision: args.build / "signoff" for revision in REVISIONS}
+    reports.update({revision: Path(folder) for revision, folder in (item.split("=", 1) for item in args.reports)})
 
     rows = []
     for level in ("sb_bank", "sb_credit", "sb_top"):
         for revision, runs in REVISIONS.items():
             run = runs[level]
-            figures = report_figures(args.build, run)
+            figures = report_figures(reports[revision], run)
             shares = vt_shares(args.build, run)
-            if level == "sb_credit":
-                dispatch = f"{credit_dispatch(args.dispatch_logs, run):+.1f}"
-            elif level == "sb_top":
-                slack = top_dispatch(args.build, run)
-                dispatch = "not among the worst paths" if slack is None else f"{slack:+.1f}"
-            else:
-                dispatch = ""
+            dispatch = ""
+            if level != "sb_bank":
+                slack = reported_dispatch(reports[revision], run)
+                if slack is not None:
+                    dispatch = f"{slack:+.1f}"
+                elif level == "sb_credit":
+                    dispatch = f"{credit_dispatch(args.dispatch_logs, run):+.1f} (alone)"
+                else:
+                    dispatch = "not among the worst paths"
             rows.append([
                 level, revision,
                 f"{1000.0 * figures['setup_slack_func_SS_ns']:+.1f}",
                 f"{1000.0 * figures['hold_slack_func_FF_ns']:+.1f}",
-                f"{worst_slew(args.build, run):.1f}",
+                f"{worst_slew(reports[revision], run):.1f}",
                 f"{figures['placed_cells']:,}",
                 f"{figures['cell_area_um2']:,.0f}",
                 f"{shares['R']:.1f} / {shares['L']:.1f} / {shares['SL']:.1f}",
@@ -124,8 +129,8 @@ def main():
                 dispatch,
             ])
     for revision, folder in flat.items():
-        setup = flat_figures(Path(folder) / "func_SS.log")
-        hold = flat_figures(Path(folder) / "func_FF.log")
+        setup = flat_figure(Path(folder) / "func_SS.log", "setup")
+        hold = flat_figure(Path(folder) / "func_FF.log", "hold")
         rows.append(["flat", revision, f"{setup:+.1f}", f"{hold:+.1f}"] + [""] * 8)
 
     header = ["Level", "Revision", "Setup SS (ps)", "Hold FF (ps)", "Worst slew (ps)", "Placed cells",
