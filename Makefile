@@ -120,7 +120,8 @@ $(dir)/final.odb: $(dir)/final.md5
 	@echo "finishing $(name)"
 	$$(call run_layout,$(name),finish.tcl,$(settings))
 
-.PHONY: synth-$(name) floorplan-$(name) place-$(name) cts-$(name) route-$(name) finish-$(name) check-$(name) picture-$(name)
+.PHONY: synth-$(name) floorplan-$(name) place-$(name) cts-$(name) route-$(name) finish-$(name) check-$(name) picture-$(name) \
+  placed-dispatch-$(name)
 synth-$(name): $(dir)/synth.v
 floorplan-$(name): $(dir)/floorplan.odb
 place-$(name): $(dir)/place.odb
@@ -131,6 +132,10 @@ finish-$(name): $(dir)/final.odb
 # Hold the placed level to its floorplan and scan targets
 check-$(name): $(dir)/place.odb
 	$$(call run_layout_check,$(name),scripts/check_floorplan.tcl,$(settings))
+
+# Time the dispatch credit check on the placed level
+placed-dispatch-$(name): $(dir)/place.odb
+	$$(call run_layout_check,$(name),scripts/placed_dispatch.tcl,$(settings))
 
 # Draw the placed level, and the finished one for the README (the top) and doc/images (each level)
 picture-$(name): $(dir)/place.odb
