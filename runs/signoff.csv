@@ -13,6 +13,20 @@ sb_bank,setup_slack_ns,0.185077
 sb_bank,synth_cells,15432
 sb_bank,timed_endpoints,19800
 sb_bank,wire_length_um,107871
+sb_bank_900,bench_commit_per_cycle,2
+sb_bank_900,bench_drain_per_cycle,4
+sb_bank_900,cell_area_um2,3675.73
+sb_bank_900,core_area_um2,7498.55
+sb_bank_900,die_area_um2,7498.55
+sb_bank_900,excepted_endpoints,0
+sb_bank_900,exceptions,2
+sb_bank_900,hold_slack_ns,0.014331
+sb_bank_900,period_ns,1.11
+sb_bank_900,power_mw,16.7419
+sb_bank_900,setup_slack_ns,0.074976
+sb_bank_900,synth_cells,15398
+sb_bank_900,timed_endpoints,19800
+sb_bank_900,wire_length_um,127703
 sb_bank_eco,bench_commit_per_cycle,2
 sb_bank_eco,bench_drain_per_cycle,4
 sb_bank_eco,cell_area_um2,3560.32
@@ -42,6 +56,20 @@ sb_credit,setup_slack_ns,0.092606
 sb_credit,synth_cells,19881
 sb_credit,timed_endpoints,13812
 sb_credit,wire_length_um,115577
+sb_credit_900,bench_commit_per_cycle,2
+sb_credit_900,bench_drain_per_cycle,4
+sb_credit_900,cell_area_um2,4018.39
+sb_credit_900,core_area_um2,6699.8
+sb_credit_900,die_area_um2,6699.8
+sb_credit_900,excepted_endpoints,0
+sb_credit_900,exceptions,2
+sb_credit_900,hold_slack_ns,0.009638
+sb_credit_900,period_ns,1.11
+sb_credit_900,power_mw,3.77875
+sb_credit_900,setup_slack_ns,0.04483
+sb_credit_900,synth_cells,19759
+sb_credit_900,timed_endpoints,13812
+sb_credit_900,wire_length_um,117676
 sb_credit_eco,bench_commit_per_cycle,2
 sb_credit_eco,bench_drain_per_cycle,4
 sb_credit_eco,cell_area_um2,3889.33
@@ -72,6 +100,21 @@ sb_top,setup_slack_ns,0.05505
 sb_top,synth_cells,3588
 sb_top,timed_endpoints,8940
 sb_top,wire_length_um,155430
+sb_top_900,bench_commit_per_cycle,2
+sb_top_900,bench_drain_per_cycle,4
+sb_top_900,cell_area_um2,1745.62
+sb_top_900,core_area_um2,53897
+sb_top_900,die_area_um2,53897
+sb_top_900,excepted_endpoints,100
+sb_top_900,exceptions,6
+sb_top_900,hold_slack_ns,0.010807
+sb_top_900,max_delays_ns,1.11
+sb_top_900,period_ns,1.11
+sb_top_900,power_mw,75.6422
+sb_top_900,setup_slack_ns,0.022146
+sb_top_900,synth_cells,3716
+sb_top_900,timed_endpoints,8988
+sb_top_900,wire_length_um,166336
 sb_top_counter,bench_commit_per_cycle,2
 sb_top_counter,bench_drain_per_cycle,4
 sb_top_counter,cell_area_um2,1446.8
