@@ -330,3 +330,18 @@ Counter revision function checks). Finding 13's paths are in the record of
 the counter ECO rounds: bank 0's ``parity_error`` reaches the new input
 register with +522.8 ps of setup at SS in flat timing (run 113), and the
 revision's sign-off gives +32.2 ps at SS (run 111).
+
+The runs named for findings 18 to 22 belong to the 900 MHz grade (run record
+900 MHz grade). On one clean build (runs 156 to 159), the grade's credit
+manager and top pass sign-off at 1.110 ns (+44.8 and +22.1 ps of setup at SS),
+and flat timing across the levels gives the paths through the credit
+manager's ``disp_valid`` and ``disp_class`` pins +81.2 ps at SS (finding 18).
+The first placed timing of the dispatch path was -147.6 ps in the credit
+manager and +148.8 ps at the top, against the plan's projection of about -52
+ps at the top (run 148; finding 19). No register stage was added, and
+``+test=ordering``, ``+test=limits`` and the random runs pass at 1.110 ns in
+the bench check of every level's release run (finding 20). The counter's runs
+pass in the same bench at 1.110 ns, and all twelve runs passed with
+``+period_ns=1.110`` on signoff's own executable (run 138; finding 21). The
+grade's measured targets give 55.72% and 60.33% utilization, each within 2.5
+points of 54% and 58%, with SLVT at 0.81% and 0.80% (run 159; finding 22).

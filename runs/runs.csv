@@ -132,3 +132,29 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 131,sb_top,release run on the build of run 118,55.1,0.0,9.0,,0,1417,SIGNOFF PASS: 31 passed; record compared (17 figures); five planted faults caught; levels read runs 116 and 117; 60 minutes at seven threads,release_1_1.rst
 132,sb_bank_eco,release run on the build of run 120,183.3,0.0,12.8,,0,3560,SIGNOFF PASS: 30 passed; record compared (17 figures); frozen check passed; 25 minutes at four threads,release_1_1.rst
 133,sb_credit_eco,release run on the build of run 121,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 29 passed; record compared (17 figures); frozen check passed; 29 minutes at four threads,release_1_1.rst
+134,sb_top_counter,counter bench (lock; design; bench),,,,,,,bench 16 of 16 runs pass on the counter's new tests; 12.0 s of simulation against 40 s,counter_tests.rst
+135,sb_top_counter,counter mutants (seeds 1 to 5),,,,,,,27 distinct mutants drawn in the counter; every one caught; eight survivors in the crossing and glue logic,counter_tests.rst
+136,sb_top_counter,counter mutants after a better test,,,,,,,four survivors left; all outside the counter; each with its reason,counter_tests.rst
+137,sb_top_counter,planted counter fault,,,,,,,fault caught by +test=counter_writes and +test=counter_random,counter_tests.rst
+138,sb_top_counter,bench at 1.110 ns,,,,,,,all 12 runs pass with +period_ns=1.110,counter_tests.rst
+139,sb_top_counter,coverage and mutants on the final files,,,,,,,lines 100%; branches 99.6%; mutants 30/30 and 19/20; 9 minutes at four threads,counter_tests.rst
+140,sb_bank_900 sb_credit_900,first layout,,,,,,,flow final +90.9 and +22.1 ps; placed -59.6 and -143.8 ps; outline and pins copied from the base,grade_900.rst
+141,sb_top_900,first placement,-152.4,,,,,,on the partitions' placed views,grade_900.rst
+142,sb_bank_900 sb_credit_900,sign-off,,,,,,,FAIL: bank SRAM clock buffers 77.6 ps slew; scan_en case analysis without reason; bank utilization 57.76%,grade_900.rst
+143,sb_bank_900 sb_credit_900,relaid: SLVT SRAM clock buffers; slew margin 10%,,,,,,,flow final +77.1 and +42.5 ps; placed -68.0 and -147.6 ps; utilization 55.72% and 60.33%; SLVT 0.81% and 0.80%,grade_900.rst
+144,sb_top_900,on the finished partitions' views,4.8,,,,,,sign-off FAIL: three clock trunk pins at 80 ps; scan_in[47] and scan_out[47] below their share of the ring period,grade_900.rst
+145,sb_top_900,40 um clock-tree wires; scan port budgets,14.1,,,,,,sign-off FAIL: clkbuf_0_clk/A at 69.2 ps (87 um from the clk pin),grade_900.rst
+146,sb_top_900,repeaters on every clock wire over 40 um,-63.3,,,,,,rejected: banks' drain_ready pins,grade_900.rst
+147,sb_top_900,one repeater halfway from clk to the root,30.5,,10.1,,,,GDS md5 6524a102,grade_900.rst
+148,sb_credit_900 sb_top_900,placed dispatch path,,,,,,,grade -147.6 and +148.8 ps; base -99.5 and +153.2 ps (the base top's read before the target was committed),grade_900.rst
+149,sb_bank_900,sign-off --record,75.0,0.0,14.3,,0,3676,SIGNOFF PASS: 29 passed; figures recorded,grade_900.rst
+150,sb_credit_900,sign-off --record,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; figures recorded,grade_900.rst
+151,sb_top_900,sign-off --record,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 30 passed; figures recorded; levels read runs 149 and 150,grade_900.rst
+152,sb_bank_900,release run on the build of run 149,75.0,0.0,14.3,,0,3676,SIGNOFF PASS: 30 passed; coverage 100/100; mutants 100/100; power 16.74 mW,grade_900.rst
+153,sb_credit_900,release run on the build of run 150,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 29 passed; mutants 96.7% and 80%; power 3.78 mW,grade_900.rst
+154,sb_top_900,release run on the build of run 151,,,,,,,verdict lost with the machine's cache before it was read; repeated as run 158,grade_900.rst
+155,sb_top_counter,release run with the counter's new tests,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 32 passed; planted counter fault caught; counter GDS md5 d90f9299,grade_900.rst
+156,sb_bank_900,release run on a fresh clone of 7968146,75.0,0.0,14.3,,0,3676,SIGNOFF PASS: 30 passed; record compared (16 figures); coverage and mutants pass; GDS md5 871ad407,grade_900.rst
+157,sb_credit_900,release run on a fresh clone of 7968146,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 29 passed; record compared (16 figures); mutants pass with survivors 21 and 91; GDS md5 caa7de00,grade_900.rst
+158,sb_top_900,release run on the same build,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 31 passed; record compared (17 figures); levels read runs 156 and 157; no fault listed; GDS md5 6524a102 as run 147,grade_900.rst
+159,all_900,grade project checks of the same build,42.5,0.0,1.1,,,,scan shift of 48 chains; four-state run; flat timing setup SS +42.5 ps and hold FF +1.1 ps; dispatch pins +81.2 ps; every target met; grade chain 34 minutes,grade_900.rst
