@@ -230,6 +230,11 @@ What stays open
   which the release run lists and which are not yet answered by a better test.
 - The flow's placement reads ideal clocks; the first placed figures above are the flow's.
 - The grade has not run in one ``make signoff`` of all four revisions from a clean checkout,
-  and ``make revision-figures`` and ``make handoff`` have not been run for the grade, so the
-  table against the counter revision and the base and the grade's hand-off views are not made
-  yet.
+  and ``make revision-figures`` has not been run, so the table against the counter revision and
+  the base is not made yet.
+- ``make handoff HANDOFF_REVISIONS=grade`` on the same build (run 160) wrote the grade's views
+  and per-mode SDC and failed its SDC check. The three ``shift`` files pass. The three ``func``
+  files give sign-off's slack within 2 ps read alone (setup at SS +75.6, +44.7 and +20.2 ps
+  against +75.0, +44.8 and +22.1 ps; hold at FF within 0.1 ps), but the check's rule on the
+  clock's period (``scripts/handoff_sdc_check.tcl``) holds the core period of 1.25 ns as a
+  constant, so it fails every 1.110 ns file. The rule must take the period of the revision.

@@ -158,3 +158,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 157,sb_credit_900,release run on a fresh clone of 7968146,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 29 passed; record compared (16 figures); mutants pass with survivors 21 and 91; GDS md5 caa7de00,grade_900.rst
 158,sb_top_900,release run on the same build,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 31 passed; record compared (17 figures); levels read runs 156 and 157; no fault listed; GDS md5 6524a102 as run 147,grade_900.rst
 159,all_900,grade project checks of the same build,42.5,0.0,1.1,,,,scan shift of 48 chains; four-state run; flat timing setup SS +42.5 ps and hold FF +1.1 ps; dispatch pins +81.2 ps; every target met; grade chain 34 minutes,grade_900.rst
+160,all_900,make handoff HANDOFF_REVISIONS=grade on the build of runs 156 to 158,,,,,,,"FAIL: views and per-mode SDC written; the three shift SDC pass their read-alone check; the three func SDC give sign-off's slack within 2 ps (setup SS 75.6, 44.7, 20.2 ps against 75.0, 44.8, 22.1) but fail the check's period rule, which holds the 1.25 ns core period",grade_900.rst
