@@ -119,9 +119,12 @@ handoff-sdc-check:
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff sdc check: PASS"; else echo "handoff sdc check: FAIL"; fi; exit $$status
 
+# The func period is the revision's own, read from the design description of its sign-off run.
 handoff-sdc-check-session:
 	@run=$(CHECKS)/handoff_sdc/$(subst /,.,$(HANDOFF_SESSION)); rm -f $$run.status; \
-	env -u SIGNOFF_MODE -u SIGNOFF_CORNER BUILD_DIR=$(BUILD) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	period=$$($(PYTHON) scripts/clock_period.py signoff/$(call session_field,2)$(handoff_suffix_$(call session_field,1)).toml clk) \
+	  || { echo 1 > $$run.status; echo "handoff sdc: $(HANDOFF_SESSION) FAIL, no core period"; exit 1; }; \
+	HANDOFF_FUNC_PERIOD=$$period env -u SIGNOFF_MODE -u SIGNOFF_CORNER BUILD_DIR=$(BUILD) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	HANDOFF_WORK=$(CHECKS)/handoff_sdc HANDOFF_REVISION=$(call session_field,1) HANDOFF_LEVEL=$(call session_field,2) \
 	HANDOFF_MODE=$(call session_field,3) HANDOFF_SUFFIX=$(handoff_suffix_$(call session_field,1)) \
 	HANDOFF_PARTITION_REVISION=$(handoff_partitions_$(call session_field,1)) \
@@ -177,7 +180,7 @@ check-cases:
 	grep "^handoff sdc: \|failed, " $(CASES)/copied.log | head -8; \
 	test -s $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
 	  || { echo "cases of the hand-off SDC: no $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc, run make handoff-sdc"; exit 1; }; \
-	for spoiled in ideal_clocks misspelt_port; do \
+	for spoiled in ideal_clocks misspelt_port grade_period; do \
 	  mkdir -p $(CASES)/$$spoiled/base/sb_bank; \
 	  sed -f tests/cases/handoff_sdc_$$spoiled.sed $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
 	    > $(CASES)/$$spoiled/base/sb_bank/sb_bank.func.sdc; \

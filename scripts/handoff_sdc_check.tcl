@@ -42,7 +42,15 @@ foreach {check corner} {setup SS hold FF} {
 }
 
 # Allow 2% of the core clock period that the specification gives the mode
-set periods {func 1250.0 shift 10000.0}
+# The func period is the revision's own (1.25 ns, or 1.110 ns for the 900 MHz grade), from its
+# design description; the shift clock is 10 ns in every revision.
+if {![info exists ::env(HANDOFF_FUNC_PERIOD)] || ![string is double -strict $::env(HANDOFF_FUNC_PERIOD)]
+    || $::env(HANDOFF_FUNC_PERIOD) <= 0} {
+  puts "handoff sdc check: failed, no core period in HANDOFF_FUNC_PERIOD"
+  puts "handoff sdc: $label FAIL"
+  exit 1
+}
+set periods [dict create func $::env(HANDOFF_FUNC_PERIOD) shift 10000.0]
 set tolerance [expr {0.02 * [dict get $periods $mode]}]
 
 # Look at the text for anything that would not read alone
@@ -102,7 +110,7 @@ close $input
 set clock [get_clocks -quiet clk]
 if {$clock eq ""} {
   lappend failures "no clock clk"
-} elseif {[get_property $clock period] != [dict get $periods $mode]} {
+} elseif {abs([get_property $clock period] - [dict get $periods $mode]) > 0.05} {
   lappend failures "clk has a period of [get_property $clock period] ps in $mode mode"
 }
 foreach clock [all_clocks] {
