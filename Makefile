@@ -273,8 +273,13 @@ signoff-base:
 	echo $$status > $(BUILD)/signoff-base.status
 
 # The 900 MHz grade on its own layouts
+# Beside the base chain its runs take GRADE_BESIDE_JOBS threads each (twice that at the top), so
+# that both chains together keep to the machine's 15 cores: 2 x 6 + 2 x 2 threads while the
+# partitions run. The grade's chain is the shorter one and still ends well before the base's.
+GRADE_BESIDE_JOBS := 2
 signoff-grade:
-	@$(MAKE) --no-print-directory grade-signoff-runs; echo $$? > $(BUILD)/signoff-grade.status
+	@$(MAKE) --no-print-directory grade-signoff-runs GRADE_SIGNOFF_JOBS=$(GRADE_BESIDE_JOBS); \
+	echo $$? > $(BUILD)/signoff-grade.status
 
 # Hand-off views of every revision, from the finished levels and their sign-off runs
 # A revision is added by one call: $(1) revision, $(2) its levels, $(3) suffix of their build

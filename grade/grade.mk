@@ -15,15 +15,18 @@ grade-layout: $(foreach level,$(LEVELS),finish-$(level)) $(foreach part,$(PARTIT
 grade-signoff: grade-layout
 	$(MAKE) --no-print-directory grade-signoff-runs
 
+# Threads of each run; make signoff gives fewer, since the base chain runs beside
+GRADE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
 grade-signoff-runs:
 	@status=0; pids=""; \
 	for level in $(addsuffix _900,$(PARTITIONS)); do \
 	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$level.toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	echo "sign-off of sb_top_900"; \
-	signoff run signoff/sb_top_900.toml -j $$(( 2 * $(SIGNOFF_JOBS) )) $(SIGNOFF_ARGS) > $(BUILD)/sb_top_900/signoff.log 2>&1 || status=1; \
+	signoff run signoff/sb_top_900.toml -j $$(( 2 * $(GRADE_SIGNOFF_JOBS) )) $(SIGNOFF_ARGS) > $(BUILD)/sb_top_900/signoff.log 2>&1 || status=1; \
 	for level in $(GRADE_LEVELS); do \
 	  grep "^\(FAIL\|ERROR\|OPEN\) \|^SIGNOFF" $(BUILD)/$$level/signoff.log; \
 	done; \
