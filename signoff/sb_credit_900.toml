@@ -83,6 +83,13 @@ top = "sb_credit_tb"
 files = ["build/counter/tb/unit/sb_credit_tb.sv"]
 plusargs = ["+unit=credit"]
 
+# The grade's directed bench of the drain epoch's closed bit in the cycle that the drain epoch
+# moves, on every epoch row; it answers a mutant of the scoreboard that the locked benches miss
+[[extra_bench]]
+top = "sb_credit_drain_tb"
+files = ["grade/tb/sb_credit_drain_tb.sv"]
+plusargs = ["+test=drain"]
+
 # The grade drops into the base's place in the top
 [frozen]
 start = "build/sb_credit/final.def"
