@@ -218,6 +218,48 @@ by ``grade-signoff-runs``):
   (at least 33.33%); static IR drop 0.73%, 0.23% and 0.33%, and 1.05% for the top with a
   bank (at most 3%).
 
+The credit manager's mutant survivors
+-------------------------------------
+
+The grade's credit manager draws its mutants from the same text as the base's, and with the
+design's own benches its mutant check passes but leaves mutant 21 of the draw over all modules and
+the four control survivors 91, 92, 100 and 107, the numbers and places of the base's
+(``runs/mutant_survivors.rst``; runs 178 and 179 below). Mutants 21 and 92 make
+``drain_epoch_closed`` a cycle late: 21 holds row 14's closed bit at 0 where the following row's
+bit is taken as the drain epoch moves, and 92 drops the term for a following epoch that a
+dispatch closes in the cycle of the move. The drain then comes a cycle later, which the locked
+benches do not check, and the locked unit bench only checks that the bit is never set for an open
+epoch.
+
+The grade's own bench ``grade/tb/sb_credit_drain_tb.sv`` answers both. It runs 42 chains of 3 to
+9 releases, each release standing in the epoch that it opens, the second release 0 to 5 cycles
+after the first, and returns each release once its epoch is the drain epoch. In every cycle
+``drain_epoch_closed`` must be set once a release closed the drain epoch two cycles before or
+earlier (the locked unit bench's ``drain_epoch`` test asks the same of a release in steady state),
+the cycle of the move included. The bench checks 175 moves onto a closed epoch, 21 of them in the
+cycle of the closing, over all 32 rows, in 252 epochs, and fails if a row or the closing case
+is missed. Hand-made copies of the scoreboard with mutant 21 and with mutant 92 failed it (6 and
+21 errors) before it was named in the configuration, and the unchanged copy passed.
+
+``signoff run signoff/sb_credit_900.toml --only design,bench,coverage,mutants -j 4`` on the
+patched copy (run 178 with the first version of the bench, which checked only moves and caught
+21; run 179 with the bench as committed):
+
+- bench, coverage and mutants PASS; with every bench, 30 of 30 mutants and 17 of 20 in control
+  logic, 21 and 92 caught by the drain bench; by the design's own bench alone, which binds at a
+  release, 29 of 30 and 16 of 20, as before.
+- Survivors 91 and 107 hold, in ``closed_following``, the term for a following epoch that is
+  opened in the cycle of the move (91 ``offset_following == opened_count`` stuck at 0, 107 the
+  whole negation stuck at 1). By reasoning, not by a proof: the drain moves only when its epoch
+  is complete, which needs that epoch's registered closed bit, so the open epoch is already past
+  it and the following epoch was opened a cycle or more before; the term can only come true
+  again when the 5-bit epoch wraps with 33 or more rows live, which the epoch pool's limit of 32
+  rows forbids. The term is redundant under the pool's limit, so no test at the ports reaches
+  it, and the proof in the check stays undecided.
+- Survivor 100, the tracker's clock-gate enable of row 24, is the base's, with the base's
+  reason: the row after the tail is written with zero, and that row is free or already copied by
+  the order window.
+
 What stays open
 ---------------
 
@@ -226,15 +268,24 @@ What stays open
   level alone holds +9.6 ps or more. Hold from the ports rests on the input budgets.
 - The grade's top lists no ``[[fault]]``, so its release run plants none; the base top's five
   faults and the counter's fault are planted on the other revisions' tops only.
-- The credit manager's mutant check passed with two survivors in the scoreboard (21 and 91),
-  which the release run lists and which are not yet answered by a better test.
+- The credit manager keeps three mutant survivors with every bench (91 and 107 in a term that
+  the epoch pool's limit makes redundant, by reasoning only, and 100 in the tracker's clock
+  gate). The drain bench that catches 21 and 92 does not count at a release, where the design's
+  own bench still leaves them.
 - The flow's placement reads ideal clocks; the first placed figures above are the flow's.
-- The grade has not run in one ``make signoff`` of all four revisions from a clean checkout,
-  and ``make revision-figures`` has not been run, so the table against the counter revision and
-  the base is not made yet.
-- ``make handoff HANDOFF_REVISIONS=grade`` on the same build (run 160) wrote the grade's views
-  and per-mode SDC and failed its SDC check. The three ``shift`` files pass. The three ``func``
-  files give sign-off's slack within 2 ps read alone (setup at SS +75.6, +44.7 and +20.2 ps
-  against +75.0, +44.8 and +22.1 ps; hold at FF within 0.1 ps), but the check's rule on the
-  clock's period (``scripts/handoff_sdc_check.tcl``) holds the core period of 1.25 ns as a
-  constant, so it fails every 1.110 ns file. The rule must take the period of the revision.
+- The drain bench runs only in the sign-off's coverage and mutant checks, so CI, which runs the
+  grade's lock, design and bench checks, does not run it. The credit manager's sign-off runs it
+  (run 177), and so does ``make signoff`` from commit 56c596e on, which has not been run from a
+  clean checkout: the clean run of release 1.2 was of commit d49b8e9, before the bench.
+
+Release 1.2
+-----------
+
+One ``make signoff`` of all four revisions from a clean checkout of commit d49b8e9 signed off
+every level of the grade again beside the base, ECO and counter chain, with the same figures and
+GDS checksums, ran the grade's project checks with the same results, and wrote the table of the
+grade against the counter revision and the base (runs 170 to 174; run record Release 1.2, whose
+table the README shows). ``make handoff`` on that build (run 175) passed the grade's six
+hand-off SDC, now held to the grade's own period of 1.110 ns, where run 160 had failed the three
+func files on the constant 1.25 ns period. The credit manager's sign-off with the drain bench
+passed on the same build (run 177).

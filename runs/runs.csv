@@ -159,3 +159,23 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 158,sb_top_900,release run on the same build,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 31 passed; record compared (17 figures); levels read runs 156 and 157; no fault listed; GDS md5 6524a102 as run 147,grade_900.rst
 159,all_900,grade project checks of the same build,42.5,0.0,1.1,,,,scan shift of 48 chains; four-state run; flat timing setup SS +42.5 ps and hold FF +1.1 ps; dispatch pins +81.2 ps; every target met; grade chain 34 minutes,grade_900.rst
 160,all_900,make handoff HANDOFF_REVISIONS=grade on the build of runs 156 to 158,,,,,,,"FAIL: views and per-mode SDC written; the three shift SDC pass their read-alone check; the three func SDC give sign-off's slack within 2 ps (setup SS 75.6, 44.7, 20.2 ps against 75.0, 44.8, 22.1) but fail the check's period rule, which holds the 1.25 ns core period",grade_900.rst
+161,sb_bank,make -j2 signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record on a fresh clone of d49b8e9,185.1,0.0,11.0,,0,3481,SIGNOFF PASS: 28 passed; --record left runs/signoff.csv unchanged; GDS md5 c24c0426,release_1_2.rst
+162,sb_credit,same run,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 27 passed; GDS md5 8686bc01,release_1_2.rst
+163,sb_top,same run,55.1,0.0,9.0,,0,1417,SIGNOFF PASS: 30 passed; levels read runs 161 and 162; five planted faults caught; GDS md5 942d97a2,release_1_2.rst
+164,all,base project checks of the same run,54.5,0.0,9.3,,,,scan shift of 48 chains; four-state run; flat setup SS +54.5 ps and hold FF +9.3 ps; every target met,release_1_2.rst
+165,sb_bank_eco,same run,183.3,0.0,12.8,,0,3560,SIGNOFF PASS: 29 passed; GDS md5 43399b60,release_1_2.rst
+166,sb_credit_eco,same run,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 28 passed; GDS md5 6a3f4c97,release_1_2.rst
+167,sb_top_eco,same run,32.2,0.0,10.2,,0,1428,SIGNOFF PASS: 30 passed; GDS md5 9e48e76b,release_1_2.rst
+168,all_eco,ECO project checks of the same run,31.0,0.0,10.2,,,,scan shift; four-state run; flat setup SS +31.0 ps and hold FF +10.2 ps; every target met; figures before and after pass,release_1_2.rst
+169,sb_top_counter,same run with the counter's project checks,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 30 passed; counter project checks pass (flat +31.0 / +10.2 ps); GDS md5 d90f9299; base chain ended at 19:37,release_1_2.rst
+170,sb_bank_900,same run beside the base chain at 2 threads,75.0,0.0,14.3,,0,3676,SIGNOFF PASS: 29 passed; GDS md5 871ad407,release_1_2.rst
+171,sb_credit_900,same run beside the base chain at 2 threads,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; GDS md5 caa7de00,release_1_2.rst
+172,sb_top_900,same run beside the base chain at 4 threads,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 30 passed; levels read runs 170 and 171; GDS md5 6524a102,release_1_2.rst
+173,all_900,grade project checks of the same run,42.5,0.0,1.1,,,,scan shift of 48 chains; four-state run; flat setup SS +42.5 ps and hold FF +1.1 ps; dispatch pins +81.2 ps; every target met,release_1_2.rst
+174,all,make revision-figures of the same run,,,,,,,table of the grade against the counter revision and the base; whole run 104 minutes,release_1_2.rst
+175,all,make handoff on the build of runs 161 to 174,,,,,,,PASS: views of four revisions; all 20 hand-off SDC read alone within 2% of their revision's period; grade top func setup +20.2 ps against +22.1 ps,release_1_2.rst
+176,all,make check-cases on the same build,,,,,,,every check failed on its bad input as it must (9 cases) including the base bank's func SDC at the grade's period,release_1_2.rst
+177,sb_credit_900,signoff run from a clone of 56c596e on the build of runs 161 to 174,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 29 passed; record compared (16 figures); drain bench in coverage and mutants,release_1_2.rst
+178,sb_credit_900,"--only design,bench,coverage,mutants with the first drain bench",,,,,,,mutants pass; 21 caught by the drain bench; survivors 91 92 100 107,grade_900.rst
+179,sb_credit_900,"--only design,bench,coverage,mutants with the drain bench as committed",,,,,,,mutants pass; 30 of 30 and 17 of 20 with every bench; 21 and 92 caught by the drain bench; survivors 91 100 107,grade_900.rst
+180,all,.ci/run on a fresh clone of 56c596e with an empty home,,,,,,,42 passed and 0 failed in 6 min 50 s,release_1_2.rst
