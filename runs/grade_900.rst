@@ -275,8 +275,7 @@ What stays open
 - The flow's placement reads ideal clocks; the first placed figures above are the flow's.
 - The drain bench runs only in the sign-off's coverage and mutant checks, so CI, which runs the
   grade's lock, design and bench checks, does not run it. The credit manager's sign-off runs it
-  (run 177), and so does ``make signoff`` from commit 56c596e on, which has not been run from a
-  clean checkout: the clean run of release 1.2 was of commit d49b8e9, before the bench.
+  (run 177), and so does ``make signoff`` from commit 56c596e on (runs 181 to 194).
 
 Release 1.2
 -----------

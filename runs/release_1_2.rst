@@ -2,11 +2,12 @@ Release 1.2: four revisions from a clean checkout
 =================================================
 
 Release 1.2 adds the 900 MHz grade to the base, ECO and counter revisions of release 1.1.1. It
-rests on one ``make signoff`` from a clean checkout that builds and signs off all four revisions
-with their project checks and the table of the grade against the other revisions (runs 161 to
-174 in the run table), on ``make handoff`` of the same build with the hand-off constraints check
-(run 175), on the grade's release runs of runs 156 to 158, and on the grade credit manager's
-sign-off with its drain bench (run 177).
+rests on one ``make signoff`` from a clean checkout of the release commit 5bad9c0 that builds and
+signs off all four revisions with their project checks and the table of the grade against the
+other revisions (runs 181 to 194 in the run table), on the same command on commit d49b8e9 (runs
+161 to 174), on ``make handoff`` of that build with the hand-off constraints check (run 175), on
+the grade's release runs of runs 156 to 158, and on the grade credit manager's sign-off with its
+drain bench (run 177).
 
 The clean build
 ---------------
@@ -69,6 +70,28 @@ Flat timing across the levels, at SS for setup and at FF for hold, in the functi
    * - grade, at 1.110 ns (run 173)
      - +42.5 ps
      - +1.1 ps
+
+The release commit
+------------------
+
+Runs 181 to 194 repeat the command on a fresh clone of commit 5bad9c0, which adds the grade
+credit manager's drain bench and the records above, with an empty build folder and an empty home
+folder. It started at 20:21 and exited 0 after 102 minutes, with nothing else running:
+
+- the base chain: base partitions at 20:32 and 20:34, base top at 20:53 (runs 181 to 183), base
+  project checks (run 184), ECO partitions at 21:10 and 21:12 and ECO top at 21:29 (runs 185 to
+  187), ECO project checks (run 188), and the counter top at 21:54 with its project checks (run
+  189);
+- the grade chain: partitions at 20:48 and 20:53 (runs 190 and 191), top at 21:40 (run 192),
+  project checks at 21:48 (run 193);
+- ``make revision-figures`` (run 194).
+
+The ten verdicts are those of runs 161 to 174, word for word, and ``--record`` again left
+``runs/signoff.csv`` unchanged. Every GDS has the checksum below, the table of
+``make revision-figures`` is byte for byte that of run 174, and the grade top's picture is that of
+the same run. Flat timing and the measured targets of every revision came out as in runs 164,
+168, 169 and 173. The grade credit manager's mutant check now counts the drain bench: it catches
+mutants 21 and 92 there, and leaves the three survivors 91, 100 and 107 (run 191).
 
 Layouts
 -------

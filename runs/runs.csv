@@ -179,3 +179,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 178,sb_credit_900,"--only design,bench,coverage,mutants with the first drain bench",,,,,,,mutants pass; 21 caught by the drain bench; survivors 91 92 100 107,grade_900.rst
 179,sb_credit_900,"--only design,bench,coverage,mutants with the drain bench as committed",,,,,,,mutants pass; 30 of 30 and 17 of 20 with every bench; 21 and 92 caught by the drain bench; survivors 91 100 107,grade_900.rst
 180,all,.ci/run on a fresh clone of 56c596e with an empty home,,,,,,,42 passed and 0 failed in 6 min 50 s,release_1_2.rst
+181,sb_bank,make -j2 signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record on a fresh clone of 5bad9c0,185.1,0.0,11.0,,0,3481,SIGNOFF PASS: 28 passed; --record left runs/signoff.csv unchanged; GDS md5 c24c0426,release_1_2.rst
+182,sb_credit,same run,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 27 passed; GDS md5 8686bc01,release_1_2.rst
+183,sb_top,same run,55.1,0.0,9.0,,0,1417,SIGNOFF PASS: 30 passed; five planted faults caught; GDS md5 942d97a2,release_1_2.rst
+184,all,base project checks of the same run,54.5,0.0,9.3,,,,as run 164,release_1_2.rst
+185,sb_bank_eco,same run,183.3,0.0,12.8,,0,3560,SIGNOFF PASS: 29 passed; GDS md5 43399b60,release_1_2.rst
+186,sb_credit_eco,same run,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 28 passed; GDS md5 6a3f4c97,release_1_2.rst
+187,sb_top_eco,same run,32.2,0.0,10.2,,0,1428,SIGNOFF PASS: 30 passed; GDS md5 9e48e76b,release_1_2.rst
+188,all_eco,ECO project checks of the same run,31.0,0.0,10.2,,,,as run 168,release_1_2.rst
+189,sb_top_counter,same run with the counter's project checks,32.2,0.0,10.2,,0,1447,SIGNOFF PASS: 30 passed; counter project checks pass; GDS md5 d90f9299,release_1_2.rst
+190,sb_bank_900,same run beside the base chain at 2 threads,75.0,0.0,14.3,,0,3676,SIGNOFF PASS: 29 passed; GDS md5 871ad407,release_1_2.rst
+191,sb_credit_900,same run beside the base chain at 2 threads,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; drain bench catches mutants 21 and 92; survivors 91 100 107; GDS md5 caa7de00,release_1_2.rst
+192,sb_top_900,same run beside the base chain at 4 threads,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 30 passed; GDS md5 6524a102,release_1_2.rst
+193,all_900,grade project checks of the same run,42.5,0.0,1.1,,,,as run 173; dispatch pins +81.2 ps,release_1_2.rst
+194,all,make revision-figures of the same run,,,,,,,table byte for byte that of run 174; whole run 102 minutes,release_1_2.rst
