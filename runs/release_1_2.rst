@@ -170,7 +170,9 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 56c596e with an empty home folder (run 180) passed: 42
-checks passed and none failed, in 6 minutes 50 seconds.
+checks passed and none failed, in 6 minutes 50 seconds. On a fresh clone of commit 917cc3a,
+which records runs 181 to 194, it passed again with 42 checks and none failed, in 7 minutes
+(run 195).
 
 What stays open
 ---------------

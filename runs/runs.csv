@@ -193,3 +193,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 192,sb_top_900,same run beside the base chain at 4 threads,22.1,0.0,10.8,,0,1746,SIGNOFF PASS: 30 passed; GDS md5 6524a102,release_1_2.rst
 193,all_900,grade project checks of the same run,42.5,0.0,1.1,,,,as run 173; dispatch pins +81.2 ps,release_1_2.rst
 194,all,make revision-figures of the same run,,,,,,,table byte for byte that of run 174; whole run 102 minutes,release_1_2.rst
+195,all,.ci/run on a fresh clone of 917cc3a with an empty home,,,,,,,42 passed and 0 failed in 7 min 2 s,release_1_2.rst
