@@ -36,7 +36,8 @@ Clocks and resets
        the ring master and every node of the ring in the same ring cycles.
 
 Either reset can be applied alone, at any time and in mid-traffic. At power-up
-apply both with the clocks running. Scan shift runs both clocks at 100 MHz,
+apply both with the clocks running. Either clock may stop and start again at
+any time. A ring access in flight waits and completes once both clocks run. Scan shift runs both clocks at 100 MHz,
 and ``scan_en`` must be held low in functional mode.
 
 The core's obligations
@@ -74,10 +75,12 @@ Each L1 bank N is connected to drain port N and must:
 * return no acknowledge for a drain taken before a core reset, including one
   taken in the first cycle in which ``rst_n`` is low.
 
-At most 16 drains of a port are owed an acknowledge at once. To keep one drain
-a cycle on a port, acknowledge within 16 cycles. At the sustained rate of two
-commits a cycle spread over the four banks, 32 cycles are enough. A slower
-L1 bank lowers the rate but loses nothing.
+At most 16 drains of a port are owed an acknowledge at once. Drains count
+against the 16 from their selection, so to keep one drain a cycle on a port,
+acknowledge within 11 cycles of the transfer. At the sustained rate of two
+commits a cycle spread over the four banks, 13 cycles are enough at the reset
+watermark of 8, and 26 at a watermark of 2 or less. A slower L1 bank lowers
+the rate but loses nothing.
 
 The L1 bank receives the granule address with bits [1:0] equal to its own
 number, the merged data and the OR of the masks. It does not learn which

@@ -280,14 +280,18 @@ and credits. A testbench can check these results of it:
 * While a fence is pending, all four bits are high. For a fence dispatched in
   cycle d this holds from cycle d+1. Operations in later slots of cycle d and
   in cycle d+1 are accepted and ordered after the fence.
-* If the last acknowledge owed by stores older than a pending fence arrives in
-  cycle a, the fence holds no bit after cycle a+4, so a bit whose pools have
-  the credits is low in cycle a+5 and the first younger dispatch can be in
-  cycle a+6. The specification's limit is a+7.
-* A bit that is high only for want of credits is low at most 6 cycles after
-  the acknowledge that returns enough of them. Store and atomic credits come
-  back faster than epoch rows, which return only as the drain epoch moves
-  on, one row a cycle.
+* A fence dispatched in cycle d holds every bit in cycles d+1 and d+2 in any
+  case. If the last acknowledge owed by stores older than the fence arrives in
+  cycle a, the fence holds no bit after cycle a+4 or d+2, whichever is later.
+  Where a+4 is later, a bit whose pools have the credits is low in cycle a+5
+  and the first younger dispatch can be in cycle a+6; the specification's
+  limit is a+7. If no acknowledge is owed, the fence holds no bit after cycle
+  d+2.
+* A bit that is high only for want of store, fence or atomic credits is low at
+  most 6 cycles after the acknowledge that returns enough of them. A bit held
+  for want of epoch rows is low at most 7 cycles after the acknowledge that
+  completes the drain epoch, if the row that this frees is enough. Further
+  rows return only as the drain epoch moves on, one row a cycle.
 * A core that keeps to the throttle never has more outstanding operations of
   a class than its pool holds: 96 stores and releases, 8 fences and 8
   atomics, counted from dispatch to the acknowledge of their drain (to the
@@ -309,6 +313,13 @@ Ready is low in cycle c+1 only for these reasons:
 * both ports made a transfer in cycle c and their address bits [1:0] were
   equal (then ready is low in cycle c+1 in every case),
 * some bank has fewer than four free entries by the top's count.
+
+The count of a bank is 40 (BANK_ENTRIES) out of reset. It falls by one in
+cycle c+1 for each commit to the bank transferred in cycle c (c+2 for the
+store on port 1 of a same-bank pair). It rises by one in cycle t+1 for each
+drain of the bank transferred in cycle t, and three cycles after its fall for
+each commit that merges into an existing entry. Ready is low in cycle x+1 when
+some count after cycle x is below four.
 
 Two commits a cycle are taken when they go to different banks and no bank is
 close to full. A commit with an all-zero mask is taken and drained like any
@@ -332,8 +343,9 @@ A store's drain latency is not fixed. Entries that are allocated and not yet
 selected for drain are waiting. While the L1 bank is ready and acknowledges,
 a bank drains its oldest waiting entry once that entry's epoch is the drain
 epoch and either at least DRAIN_WATERMARK entries are waiting, or the epoch
-is closed, or the entry was allocated 32 or more cycles before. A testbench
-must therefore accept any drain latency and detect a hang with a watchdog.
+is closed, or the entry was allocated 32 or more cycles before. A waiting
+entry is never selected before one of these holds. A testbench must therefore
+accept any drain latency and detect a hang with a watchdog.
 
 Ordering and data at the drain ports
 ====================================
@@ -384,7 +396,9 @@ Let ``rst_n`` be low in cycles r to s and high from cycle s+1.
      - high
      - First cycle out of reset. No drain is presented. Ready and throttle
        come from the logic, and reach their idle values (ready high, throttle
-       all zero) by cycle s+3 at the latest.
+       all zero) by cycle s+3 at the latest, unless an operation dispatched in
+       cycle s+1 holds them. A fence there holds every bit in cycles s+2 and
+       s+3.
 
 A reset of a single cycle (r = s) needs care at dispatch. The throttle of
 cycle r still comes from the logic, and the core's own reset has ended in cycle
@@ -548,8 +562,11 @@ and a write to it is ignored. Every access is answered.
 
 A write takes effect in the core domain before its reply is sent. A reserve
 above the free credits of its pool holds that class until credits return, and
-no operation is lost. OLDEST_ROB_TAG and STATUS follow the commits with a
-delay that is not fixed.
+no operation is lost. A read of OLDEST_ROB_TAG or STATUS returns them as they
+stand in one core cycle that ends inside the access's window (see Parity
+errors). A dispatch or commit at the pins shows two cycles after it is made.
+The store on port 1 of a same-bank pair shows three cycles after, so its tag
+can be read while the store on port 0 already counts as committed.
 
 Parity errors
 -------------
@@ -558,16 +575,17 @@ A drain has a parity error when one byte of its mask was last written by a
 commit that PARITY_INJECT inverted. A later store merged into the entry that
 writes every such byte removes the error. Each drain transfer on port b with a
 parity error is one error of bank b, however many cycles ``drainN_ready`` held
-the drain before the transfer. A transfer in cycle t sets PARITY_STATUS[b],
-and in the counter revision it is counted at the end of cycle t+2, so the count
+the drain before the transfer. A transfer in cycle t sets PARITY_STATUS[b] at
+the end of cycle t+1, and in the counter revision it is counted at the end of cycle t+2, so the count
 includes it from cycle t+3. Up to four errors, one of each bank, are counted
 in one cycle.
 
 A write to PARITY_ERROR_COUNT gives the count less the written byte, or 0 if
 the byte is larger, and errors counted in the cycle of the write are added to
 that result. The saturation at 255 applies to the sum. A core reset clears the
-count. Errors of transfers up to the cycle in which ``rst_n`` is first low are
-not in the count after the reset. A ring reset leaves the count as it is.
+count and PARITY_STATUS, and errors of transfers up to the cycle in which
+``rst_n`` is first low are in neither after the reset. A ring reset leaves the
+count as it is.
 
 The core cycle in which a ring access is performed depends on the phase of the
 two clocks and can't be seen at the ports. The window of an access runs from

@@ -488,6 +488,8 @@ holds:
 * the drain epoch is closed,
 * the entry was allocated 32 (``AGE_LIMIT``) or more cycles ago.
 
+A waiting entry is never selected before one of these holds.
+
 The age counts from allocation and is not restarted by a merge, so a store
 that is written into again and again still drains. A closed drain epoch
 drains every bank at once, so a fence is not kept waiting for the watermark.
@@ -507,9 +509,11 @@ and then sends a drain return with the entry's epoch, store count and atomic
 flag to the credit manager (E1). An acknowledge that arrives when none is owed
 is ignored.
 
-With acknowledges owed at most 16 deep, the L1 bank must acknowledge within
-16 cycles of a drain to keep one drain a cycle, or within 32 cycles at the
-sustained commit rate of half a store a cycle per bank.
+Acknowledges are owed at most 16 deep. Drains count against the 16 from their
+selection, so to keep one drain a cycle on a port, acknowledge within 11 cycles
+of the transfer. At the sustained rate of two commits a cycle spread over the
+four banks, 13 cycles are enough at the reset watermark of 8, and 26 at a
+watermark of 2 or less.
 
 Parity
 ======
