@@ -17,12 +17,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 
 # Test mode
-# scan_en is held by case analysis in the sign-off modes only.
+# scan_en is free in shift, so that the mode times the shift paths, the capture paths at the shift
+# rate and scan_en itself to every scan flop and clock gate, within its 4.0 ns budget.
 if {$mode eq "func"} {
+  # scan_en is held low in functional mode.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "flow"} {
   # scan_en changes only between shift and capture, which the tester spaces by several clock
   # cycles, so the flow gives its tree four cycles and keeps the hold check at the launch edge.
   set_multicycle_path 4 -setup -from [get_ports scan_en]
@@ -41,9 +41,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so it takes twice the derate at every corner.
+# The SRAM has a typical view only, so its delays and its setup and hold checks take twice the
+# derate at every corner. A check derate scales the check's value, early for hold and late for
+# setup, so both are 1.10 to widen the window.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_max_transition 80 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -18,12 +18,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test mode
-# scan_en is held by case analysis in the sign-off modes only.
+# scan_en is free in shift, so that the mode times the shift paths, the capture paths at the shift
+# rate and scan_en itself to every scan flop and clock gate, within its 4.0 ns budget.
 if {$mode eq "func"} {
+  # scan_en is held low in functional mode.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "flow"} {
   # scan_en changes only between shift and capture, which the tester spaces by several clock
   # cycles, so the flow gives its tree four cycles and keeps the hold check at the launch edge.
   set_multicycle_path 4 -setup -from [get_ports scan_en]
@@ -85,6 +85,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring -min 0 [get_ports {ring_in* ring_rst_n}]
   set_output_delay {*}$ring -max 4000 [get_ports {ring_out*}]
   set_output_delay {*}$ring -min 0 [get_ports {ring_out*}]
+  # scan_en also reaches the ring clock's scan flops, across the asynchronous clocks. The tester
+  # holds it steady over several cycles of both clocks around each change, so it must settle
+  # within one shift period of the core clock edge that launches it, in place of the crossing's
+  # bound of one core period, which is for the handshake's synchronized signals. Its hold check
+  # there is removed with the crossing's.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 } else {
   # Dispatch, north
   set_input_delay {*}$core -max [expr {0.40 * $period}] [get_ports {disp_valid* disp_class* disp_rob_tag*}]

@@ -226,7 +226,13 @@ file holds:
 - the clocks of the mode with their uncertainty, each propagated
   (``set_propagated_clock``): ``clk`` at 1.25 ns in ``func`` and 10 ns in
   ``shift``, and at the top ``ring_clk`` at 10 ns,
-- ``scan_en`` held by case analysis, 0 in ``func`` and 1 in ``shift``,
+- ``scan_en`` held low by case analysis in ``func`` and free in ``shift``,
+  where it is timed with its 4.0 ns budget to every scan flop and clock gate,
+  and the capture paths are timed at the shift rate. At the top it also takes
+  a ``ring_clk`` delay of the same budget for the ring clock's scan flops, and
+  two false paths (``-through scan_en``, from each clock to the other) take
+  the ring crossing's bound off it, because each clock's flops take it
+  against their own clock,
 - every port delay counted from the mean clock arrival at the registers,
   given as ``-reference_pin`` on the clock pin of one register, the one nearest
   the mean at both SS and FF,
@@ -234,8 +240,8 @@ file holds:
   the pins: every input driven by ``BUFx4_ASAP7_75t_R`` (pin ``Y``) and
   every output loaded with 5 fF,
 - the derates (5% on cells and nets, early and late, and 10% on the SRAM,
-  which has a typical view only) and the revision's hold uncertainty and
-  max transition,
+  which has a typical view only: its delays, and its setup and hold checks,
+  which grow by 10%) and the revision's hold uncertainty and max transition,
 - at the top, the bound of one core period on the ring crossing
   (``set_max_delay -ignore_clock_latency``) with its hold checks removed,
   because both handshake signals pass two-flop synchronizers and the data

@@ -70,9 +70,12 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 read_sdc $constraints
-# The SRAM has a typical view only, so it takes twice the derate, as in the bank's constraints.
+# The SRAM has a typical view only, so its delays and checks take twice the derate, as in the
+# bank's constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
