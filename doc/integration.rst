@@ -276,7 +276,10 @@ partitions.
 ``make handoff-sdc`` writes the SDC files again from the levels and sign-off
 runs in ``build/``, and ``make handoff-sdc-check`` reads each one alone in
 this way and compares its worst setup slack at SS and hold slack at FF with
-sign-off's. ``make handoff`` runs both. The figures of all three revisions
+sign-off's. It also gives the worst setup and hold from ``scan_en`` at SS and
+FF, which must exist in ``shift``, and for a bank the worst setup and hold
+into the SRAMs at SS and FF with each check's value, which must be 1.10 times
+the typical view's. ``make handoff`` runs both. The figures of all three revisions
 are in the run record Hand-off constraints read alone, and those of release
 1.1's clean build in the run record Release 1.1.
 

@@ -178,13 +178,16 @@ check-cases:
 	  then echo "case hand-off SDC copied from the constraints: PASSED, wrongly"; status=1; \
 	  else echo "case hand-off SDC copied from the constraints: failed as it must"; fi; \
 	grep "^handoff sdc: \|failed, " $(CASES)/copied.log | head -8; \
-	test -s $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
-	  || { echo "cases of the hand-off SDC: no $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc, run make handoff-sdc"; exit 1; }; \
-	for spoiled in ideal_clocks misspelt_port grade_period; do \
+	for mode in func shift; do \
+	  test -s $(HANDOFF_DIR)/base/sb_bank/sb_bank.$$mode.sdc \
+	    || { echo "cases of the hand-off SDC: no $(HANDOFF_DIR)/base/sb_bank/sb_bank.$$mode.sdc, run make handoff-sdc"; exit 1; }; \
+	done; \
+	for case in ideal_clocks:func misspelt_port:func grade_period:func sram_check_underated:func scan_en_held:shift; do \
+	  spoiled=$${case%:*}; mode=$${case#*:}; \
 	  mkdir -p $(CASES)/$$spoiled/base/sb_bank; \
-	  sed -f tests/cases/handoff_sdc_$$spoiled.sed $(HANDOFF_DIR)/base/sb_bank/sb_bank.func.sdc \
-	    > $(CASES)/$$spoiled/base/sb_bank/sb_bank.func.sdc; \
-	  if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_REVISIONS=base HANDOFF_LEVELS=sb_bank HANDOFF_MODES=func \
+	  sed -f tests/cases/handoff_sdc_$$spoiled.sed $(HANDOFF_DIR)/base/sb_bank/sb_bank.$$mode.sdc \
+	    > $(CASES)/$$spoiled/base/sb_bank/sb_bank.$$mode.sdc; \
+	  if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_REVISIONS=base HANDOFF_LEVELS=sb_bank HANDOFF_MODES=$$mode \
 	       HANDOFF_SDC_DIR=$(CASES)/$$spoiled CHECKS=$(CASES)/$$spoiled > $(CASES)/$$spoiled.log 2>&1; \
 	    then echo "case hand-off SDC, $$spoiled: PASSED, wrongly"; status=1; \
 	    else echo "case hand-off SDC, $$spoiled: failed as it must"; fi; \

@@ -150,6 +150,87 @@ foreach {check corner delay} {setup SS max hold FF min} {
   }
 }
 
+# The worst setup and hold from scan_en at both corners
+# In shift the file must leave scan_en free, so that it reaches every scan flop and clock gate.
+# In func it is held low, and no path starts at it.
+proc worst_paths {delay corner arguments} {
+  set paths [find_timing_paths -path_delay $delay -scenes [get_scenes $corner] -endpoint_path_count 1 \
+               -group_path_count 1000000 {*}$arguments]
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return [list [llength $paths] $worst]
+}
+foreach {check delay} {setup max hold min} {
+  foreach corner {SS FF} {
+    lassign [worst_paths $delay $corner [list -from [get_ports scan_en]]] count worst
+    if {$count == 0} {
+      puts "handoff sdc check: scan_en $check at $corner: no path"
+      if {$mode eq "shift"} {
+        lappend failures "scan_en reaches no endpoint in shift ($check at $corner)"
+      }
+      continue
+    }
+    set slack [get_property $worst slack]
+    puts [format "handoff sdc check: scan_en %-5s at %s %9.1f ps at %s, %d endpoints" $check $corner $slack \
+            [get_full_name [get_property $worst endpoint]] $count]
+    if {$slack < 0} {
+      lappend failures [format "scan_en %s at %s misses by %.1f ps" $check $corner [expr {-$slack}]]
+    }
+  }
+}
+
+# The SRAMs' setup and hold checks at both corners, with the value of each worst check
+# The SRAM has a typical view only, so its checks must be widened by the derate of 10%: the
+# check's value is taken again with the check derate set to 1, and the two must differ by 10%.
+proc check_value {path_delay corner pins check} {
+  with_output_to_variable text [list report_checks -path_delay $path_delay -scenes [get_scenes $corner] -to $pins -digits 3]
+  if {![regexp "(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+library $check time" $text -> value]} {
+    return ""
+  }
+  return $value
+}
+if {$level eq "sb_bank"} {
+  set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] \
+                   -filter "direction == input"]
+  set sram_checks {}
+  foreach {check delay} {setup max hold min} {
+    foreach corner {SS FF} {
+      lassign [worst_paths $delay $corner [list -to $sram_pins]] count worst
+      if {$count == 0} {
+        lappend failures "no $check path into the SRAMs at $corner"
+        continue
+      }
+      set endpoint [get_full_name [get_property $worst endpoint]]
+      lappend sram_checks [list $check $delay $corner [get_property $worst slack] $endpoint \
+                             [check_value $delay $corner [get_pins $endpoint] $check]]
+    }
+  }
+  # The same checks' values without the check derate, which this session needs no longer
+  set_timing_derate -early -cell_check 1.0 [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -late -cell_check 1.0 [get_lib_cells */fakeregfile_64x64]
+  foreach sram_check $sram_checks {
+    lassign $sram_check check delay corner slack endpoint value
+    set plain [check_value $delay $corner [get_pins $endpoint] $check]
+    if {$value eq "" || $plain eq "" || $plain == 0} {
+      lappend failures "no library $check time in the report of $endpoint at $corner"
+      continue
+    }
+    puts [format "handoff sdc check: sram %-5s at %s %9.1f ps at %s, check %.1f ps (%.1f without derate)" \
+            $check $corner $slack $endpoint [expr {abs($value)}] [expr {abs($plain)}]]
+    if {$slack < 0} {
+      lappend failures [format "SRAM %s at %s misses by %.1f ps" $check $corner [expr {-$slack}]]
+    }
+    if {$value / $plain < 1.099} {
+      lappend failures [format "the SRAM's %s check at %s is %.3f times its typical value, not 1.10" $check $corner \
+                          [expr {$value / $plain}]]
+    }
+  }
+}
+
 # Report one line with both figures and the verdict
 foreach failure $failures {
   puts "handoff sdc check: failed, $failure"
