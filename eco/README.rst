@@ -83,8 +83,9 @@ at the slow and fast corners and with the ECO constraints:
    first, then a faster threshold voltage), and only one that fits at the driver's origin. No
    clock buffer is added, removed or moved.
 #. ``repair_design`` mends slew and capacitance on the other nets.
-#. ``repair_timing -hold`` pads hold, and ``repair_timing -setup`` follows only where that leaves
-   setup under its margin.
+#. ``repair_timing -hold`` pads hold. Hold buffers load their drivers, and a scan flop's only
+   output can pass the slew limit under them, so ``repair_design`` and ``repair_timing -hold`` run
+   once more. ``repair_timing -setup`` follows only where that leaves setup under its margin.
 #. Unchanged cells are returned to their base places and locked while the new and resized cells
    are legalized.
 #. Nets whose pins changed or moved lose their wires, and the global and detailed routes are

@@ -47,6 +47,10 @@ global_route -start_incremental
 set resized_clock_drivers [resize_clock_drivers $max_transition $eco_slew_margin]
 
 # Repair slew on the other nets, then hold, then setup if hold took too much
+# Hold buffers add load to weak drivers, such as a scan flop's only output, and can take them past
+# the slew limit, so slew is repaired once more after hold, and hold again on the ends that moved.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 if {[sta::worst_slack -max] < $eco_setup_margin} {

@@ -149,6 +149,9 @@ proc resize_clock_drivers {max_transition slew_margin} {
     set net [$db_block findNet $net_name]
     if {[net_slew $net] <= $max_transition} continue
     set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "eco: clock net $net_name misses the slew target, and a port drives it"
+    }
     set master [[$driver getMaster] getName]
     if {![regexp {^([A-Z]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive suffix vt]} {
       error "eco: clock net $net_name misses the slew target, and its driver $master has no larger twin"
