@@ -16,10 +16,6 @@ set pins_from build/sb_top/floorplan.def
 # At 60 um between tree cells three trunk pins reached 80 ps of slew at SS in sign-off, over the
 # grade's 65 ps, so no tree wire runs longer than 40 um.
 set clock_buffer_distance 40
-# The tree's root then stands 87 um from the clk pin, and that wire reached 69 ps of slew, so it
-# gets a repeater halfway. Repeaters on every clock wire over 40 um cost 63 ps of setup at the
-# banks' drain_ready pins.
-set clock_root_repeater {clk BUFx12f_ASAP7_75t_R}
 
 # Repair
 # The grade starts at the ECO's 65 ps slew limit, so it keeps the ECO's 10% of it in hand, not a
@@ -27,3 +23,7 @@ set clock_root_repeater {clk BUFx12f_ASAP7_75t_R}
 set slew_margin 10
 # Threshold-voltage swaps keep the footprint, so they go before sizing and buffering.
 set vt_swap_first 1
+# The dispatch inputs reach the credit manager's pins through hold buffers in a window of a few
+# picoseconds at the fast corner, where repair leaves setup missed. Those buffers take faster
+# flavours after routing while setup at the slow corner is under 5 ps, and hold keeps 4 ps.
+set setup_vt_swap {5 4}

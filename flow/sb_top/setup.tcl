@@ -45,6 +45,13 @@ set scan_chains {clk 7 40 ring_clk 1 47}
 set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *xp*_ASAP7*]
 lappend dont_use_cells {[A-GI-Z]*xp*_ASAP7*} {H[AC-Z0-9]*xp*_ASAP7*}
 
+# Clock tree
+# The wire from the clk pin to the tree's root reached 66.5 ps of slew at SS, over the ECO
+# revision's 65 ps, which the ECO may not mend with a clock buffer; the 900 MHz grade's reached 69
+# ps. It gets a repeater halfway. Repeaters on every clock wire over 40 um cost the grade 63 ps of
+# setup at the banks' drain_ready pins.
+set clock_root_repeater {clk BUFx12f_ASAP7_75t_R}
+
 # Repair after the clock tree, in ps
 # Hold keeps 10 ps in hand, because flat timing across the levels reads a block's hold a few ps worse.
 set setup_margin 10
