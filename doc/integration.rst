@@ -228,11 +228,12 @@ file holds:
   ``shift``, and at the top ``ring_clk`` at 10 ns,
 - ``scan_en`` held low by case analysis in ``func`` and free in ``shift``,
   where it is timed with its 4.0 ns budget to every scan flop and clock gate,
-  and the capture paths are timed at the shift rate. At the top it also takes
-  a ``ring_clk`` delay of the same budget for the ring clock's scan flops, and
-  two false paths (``-through scan_en``, from each clock to the other) take
-  the ring crossing's bound off it, because each clock's flops take it
-  against their own clock,
+  and the capture paths are timed at the shift rate. At the top its paths to
+  the ring clock's scan flops cross the asynchronous clocks, so they take
+  ``set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to
+  [get_clocks ring_clk]`` (one shift period, in place of the handshake's
+  bound of one core period) and no hold check: the tester holds ``scan_en``
+  steady over several cycles of both clocks around each change,
 - every port delay counted from the mean clock arrival at the registers,
   given as ``-reference_pin`` on the clock pin of one register, the one nearest
   the mean at both SS and FF,
