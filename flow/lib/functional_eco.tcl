@@ -310,8 +310,13 @@ report_round placed
 # Slew and setup repair must not take the hold cells, which the level frees for hold repair, since
 # each one adds about 60 ps where a buffer adds 20.
 set resized_clock_drivers [resize_clock_drivers $max_transition $eco_slew_margin]
+# The new nets are timed on placement estimates until they are routed, so a revision may keep more
+# of the slew limit in hand on the data nets than on the clock drivers.
+if {![info exists eco_data_slew_margin]} {
+  set eco_data_slew_margin $eco_slew_margin
+}
 set_dont_use $eco_hold_cells
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design -slew_margin $eco_data_slew_margin -cap_margin $eco_cap_margin
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }

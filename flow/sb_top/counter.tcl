@@ -13,3 +13,8 @@ set eco_report_through {u_bank0/parity_error bank0_parity_error}
 
 # Hold cells that the level frees for hold repair alone
 set eco_hold_cells {HB*xp67_ASAP7*}
+
+# Slew margin of the data nets, as a percentage of the limit
+# A new net repaired to 58.5 ps on its placement estimate (10%) reached 65.4 ps at SS once routed,
+# over the 65 ps limit, so the data nets keep a fifth of the limit in hand.
+set eco_data_slew_margin 20
