@@ -7,7 +7,7 @@ eco: eco-sb_top $(foreach level,$(LEVELS),eco-abstract-$(level))
 # The base's finished files are taken by content and are no prerequisites, so that the ECO never
 # starts a rebuild of the base. Build the base and its sign-off first (make signoff).
 base_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/SS.spef $(BUILD)/signoff/$(1)/parasitics/FF.spef
-eco_scripts = flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_steps.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+eco_scripts = flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_steps.tcl flow/lib/eco_swaps.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
   constraints/$(1).sdc constraints/$(1)_eco.sdc $(LAYOUT_HOOKS)
 
 # The top's ECO reads the ECO partitions' views and layouts
@@ -22,7 +22,8 @@ $(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.
 	@echo "ECO of $(1)"
 	$$(call run_layout,$(1)_eco,eco.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco BASE_DIR=$(BUILD)/$(1) \
 	  BASE_PARASITICS=$(BUILD)/signoff/$(1)/parasitics)
-	@grep "^eco" $(BUILD)/$(1)_eco/eco.log
+	$$(call run_layout,$(1)_eco,eco_swaps.tcl,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1)_eco)
+	@grep "^eco" $(BUILD)/$(1)_eco/eco.log $(BUILD)/$(1)_eco/eco_swaps.log
 
 # Views of the ECO level, one corner a session, from the base's view script
 $(call eco_views,$(1)) &: $(BUILD)/$(1)_eco/final.odb flow/lib/abstract.tcl constraints/$(1).sdc $(LAYOUT_HOOKS)

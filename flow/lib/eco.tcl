@@ -10,6 +10,9 @@ set parasitics $::env(BASE_PARASITICS)
 # Limits of the ECO constraints, in ps
 set max_transition 65
 
+# Worst hold, in ps, that a driver's swap after routing may leave
+set eco_hold_floor 5
+
 # Level settings
 source flow/$block/eco.tcl
 
@@ -74,5 +77,17 @@ if {$sram_master ne ""} {
 }
 
 stream_level
+
+# Drivers of nets that the routes took past the slew limit
+# Legalization can carry a new cell away from where the repair put it, and its input net then
+# runs longer than the repair saw. Such a net's driver takes a faster flavour of its footprint,
+# which keeps its pins and wires. The choice is made on this extraction and applied to the
+# written level in a session of its own, because the extraction has changed this one.
+set channel [open $build/driver_swaps.txt w]
+foreach {name master} [choose_driver_swaps $max_transition $eco_hold_floor] {
+  puts $channel "$name $master"
+}
+close $channel
+report_round swapped
 
 puts [format "eco %s: hold buffers %.2f%% before, %.2f%% after" $block [dict get $before hold_share] [dict get $after hold_share]]

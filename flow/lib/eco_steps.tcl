@@ -42,6 +42,48 @@ proc net_slew {net} {
   return $worst
 }
 
+# The same cell at the next faster threshold voltage, or "" at SLVT
+proc next_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    return ""
+  }
+  return $stem[dict get {R L L SL} $vt]
+}
+
+# Drivers of data nets over the slew limit on the extracted routes
+# Each such driver takes the next faster flavour of its footprint until its net is 2% under the
+# limit, kept only while the worst hold stays at its floor. Returns instance and master pairs.
+proc choose_driver_swaps {max_transition hold_floor} {
+  global db_block clock_nets
+  set target [expr {$max_transition * 0.98}]
+  set swaps {}
+  foreach net [$db_block getNets] {
+    if {[dict exists $clock_nets [$net getName]] || [net_slew $net] <= $max_transition} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      puts "eco: net [$net getName] is over the slew limit, and a port drives it"
+      continue
+    }
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    set chosen $master
+    while {[next_flavour $chosen] ne "" && [net_slew $net] > $target} {
+      set hold [sta::worst_slack -min]
+      replace_cell $name [next_flavour $chosen]
+      if {[sta::worst_slack -min] < min($hold_floor, $hold)} {
+        replace_cell $name $chosen
+        break
+      }
+      set chosen [next_flavour $chosen]
+    }
+    puts [format "eco: net %s over the slew limit, driver %s as %s, slew %.1f ps" [$net getName] $name $chosen [net_slew $net]]
+    if {$chosen ne $master} {
+      lappend swaps $name $chosen
+    }
+  }
+  return $swaps
+}
+
 # Summarize timing and limits under a stage name, and keep the figures
 proc report_round {name} {
   global build
