@@ -3,8 +3,10 @@
 # The round chose the swaps on its extraction; this session applies them to the written level,
 # which still holds the router's patches, and writes it again. A swap keeps the footprint, so
 # places, pins and wires stay as they are.
+# The level's ECO settings name the views that the round read, the ECO partitions' at the top.
 source flow/lib/common.tcl
 source flow/lib/eco_steps.tcl
+source flow/$block/eco.tcl
 read_views
 read_db $build/final.odb
 set db [ord::get_db]
