@@ -194,3 +194,31 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 193,all_900,grade project checks of the same run,42.5,0.0,1.1,,,,as run 173; dispatch pins +81.2 ps,release_1_2.rst
 194,all,make revision-figures of the same run,,,,,,,table byte for byte that of run 174; whole run 102 minutes,release_1_2.rst
 195,all,.ci/run on a fresh clone of 917cc3a with an empty home,,,,,,,42 passed and 0 failed in 7 min 2 s,release_1_2.rst
+196,sb_bank,timing-only sign-off of the bank laid out with the check derate (6b3ace0),182.5,0.0,14.4,,,3496,PASS 8 checks; shift setup 5535.4 ps from scan_en to a clock gate's SE,scan_en_sram_checks.rst
+197,sb_credit,timing-only sign-off with scan_en free in shift (6b3ace0),92.6,0.0,9.3,,,3883,PASS 8 checks; GDS md5 8686bc01 unchanged,scan_en_sram_checks.rst
+198,sb_top,timing-only sign-off with two -through false paths on scan_en,,,,,,,FAIL constrained (41 and 1281 crossing paths without a bound) and exceptions (2 match no path),scan_en_sram_checks.rst
+199,sb_top,timing-only sign-off with a one shift period bound on scan_en to ring_clk,64.3,0.0,8.3,,,,PASS 8 checks; 6 exceptions,scan_en_sram_checks.rst
+200,all,make -j2 signoff on a fresh clone of 6b3ace0,,,,,,,base levels and grade partitions PASS; grade top FAIL setup -13.5 ps at disp_valid[3]; bank ECO round stopped with 15 slew misses; stopped by hand,scan_en_sram_checks.rst
+201,sb_bank,hand-off SDC check of the new bank with two bad-input cases,183.2,0.0,14.4,,,,func and shift PASS; scan_en held and SRAM check derate removed fail as they must,scan_en_sram_checks.rst
+202,sb_top_900,timing-only sign-off with hold buffers swapped to faster flavours,3.7,0.0,3.3,,,,PASS 8 checks; 13 swaps,scan_en_sram_checks.rst
+203,sb_top,timing-only sign-off with the clock root repeater,60.4,0.0,9.1,,,,PASS 8 checks; worst slew 64.0 ps on a data net,scan_en_sram_checks.rst
+204,all_eco,ECO rounds on timing-only sign-off parasitics,,,,,,,bank with a second slew and hold repair; all three rounds converge,scan_en_sram_checks.rst
+205,sb_top_counter,timing-only sign-off of the counter ECO,,,,,,,FAIL electrical: 5 pins over 65 ps (65.41 ps),scan_en_sram_checks.rst
+206,sb_top_counter,timing-only sign-off with 20% slew margin on the new data nets,30.5,0.0,10.1,,,,PASS 8 checks,scan_en_sram_checks.rst
+207,all,make -j2 signoff on a fresh clone of 43ae9f5 with 5b6e480 pulled,,,,,,,six base and grade configurations PASS; sb_bank_eco FAIL electrical (73.6 ps); base chain stopped,scan_en_sram_checks.rst
+208,sb_bank_eco,ECO rounds with data-net slew margins of 20 25 and 30%,,,,,,,none converges (6 to 66 slew misses left),scan_en_sram_checks.rst
+209,sb_bank_eco,timing-only sign-off with the round's driver swaps,,,,,,,PASS slack and electrical; one flop RVT to LVT,scan_en_sram_checks.rst
+210,all_eco,ECO sign-off of the same build with ddd3343 pulled,,,,,,,sb_bank_eco and sb_credit_eco PASS; sb_top_eco FAIL lvs drc (base partitions streamed) and routing (corner spacing at u_bank1),scan_en_sram_checks.rst
+211,sb_bank,make -j2 signoff on a fresh clone of 516dc9f,182.5,0.0,14.4,,0,3496,SIGNOFF PASS: 28 passed; GDS md5 88c1ee1d,scan_en_sram_checks.rst
+212,sb_credit,same run,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 27 passed; GDS md5 8686bc01,scan_en_sram_checks.rst
+213,sb_top,same run,60.4,0.0,9.1,,0,1415,SIGNOFF PASS: 30 passed; GDS md5 9af4acb8,scan_en_sram_checks.rst
+214,all,base project checks of the same run,49.7,0.0,2.0,,,,flat hold +2.0 ps at u_bank2 ack_q; all checks PASS,scan_en_sram_checks.rst
+215,sb_bank_eco,same run,184.8,0.0,14.7,,0,3580,SIGNOFF PASS: 29 passed; one driver swap; GDS md5 2655723d,scan_en_sram_checks.rst
+216,sb_credit_eco,same run,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 28 passed; GDS md5 6a3f4c97,scan_en_sram_checks.rst
+217,sb_top_eco,same run,36.4,0.0,10.2,,1,,SIGNOFF FAIL: routing (M4 corner spacing at u_bank1); GDS md5 5fb73423,scan_en_sram_checks.rst
+218,all_eco,ECO project checks of the same run,30.8,0.0,4.5,,,,flat PASS,scan_en_sram_checks.rst
+219,sb_top_counter,same run,30.5,0.0,10.1,,1,,SIGNOFF FAIL: routing (the ECO top's violation); flat +30.5/+10.2; GDS md5 f53a890c,scan_en_sram_checks.rst
+220,sb_bank_900,same run,83.8,0.0,13.1,,0,3691,SIGNOFF PASS: 29 passed; GDS md5 0fd2371d,scan_en_sram_checks.rst
+221,sb_credit_900,same run,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; GDS md5 caa7de00,scan_en_sram_checks.rst
+222,sb_top_900,same run,3.7,0.0,3.3,,0,1813,SIGNOFF PASS: 30 passed; GDS md5 2fe6a362,scan_en_sram_checks.rst
+223,all_900,grade project checks of the same run,15.6,0.0,9.9,,,,flat PASS; dispatch pins +15.6 ps,scan_en_sram_checks.rst
