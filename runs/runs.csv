@@ -222,3 +222,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 221,sb_credit_900,same run,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; GDS md5 caa7de00,scan_en_sram_checks.rst
 222,sb_top_900,same run,3.7,0.0,3.3,,0,1813,SIGNOFF PASS: 30 passed; GDS md5 2fe6a362,scan_en_sram_checks.rst
 223,all_900,grade project checks of the same run,15.6,0.0,9.9,,,,flat PASS; dispatch pins +15.6 ps,scan_en_sram_checks.rst
+224,all,.ci/run on a fresh clone of 91fd890 with an empty home,,,,,,,42 passed and 0 failed in 6 min 46 s,scan_en_sram_checks.rst
