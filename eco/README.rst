@@ -91,6 +91,12 @@ at the slow and fast corners and with the ECO constraints:
 #. Nets whose pins changed or moved lose their wires, and the global and detailed routes are
    updated. Detailed routing runs up to three passes while violations remain.
 
+At the top, the base's database holds the base partitions' views, which its routes were made on.
+Before the repair, the round gives the partition instances the masters of the ECO partitions'
+views, and the nets whose wires come within 200 nm of a shape that those views add (twice the
+kit's widest same-layer rule) lose their wires with the touched nets, because the router checks
+only the nets that it routes. On the ECO partitions this takes 152 of the top's nets.
+
 The round stops with an error if the repair leaves hold, setup, slew or capacitance missed or the
 hold buffers at 8% of the cell area or more, if it changes a clock net or resizes a clock buffer
 of its own, if more than 2% of the cells move, or if routing fails or leaves violations. A routing

@@ -38,6 +38,14 @@ proc sram_hold {} {
   return $rows
 }
 
+# Blocks' ECO views in place of the base's, and the nets near the shapes that they add
+# The halo, 200 nm, is twice the kit's widest same-layer rule (end-of-line keep-out with its
+# extension on M6 and M7, about 100 nm).
+set near_nets {}
+if {[info exists eco_block_views]} {
+  set near_nets [take_block_views $eco_block_views 200]
+}
+
 set before [report_round before]
 if {$sram_master ne ""} {
   set sram_before [sram_hold]
@@ -60,7 +68,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap
 }
 check_clock_tree $resized_clock_drivers
-set after [finish_round $resized_clock_drivers]
+set after [finish_round $resized_clock_drivers $near_nets]
 
 # Record the SRAM hold paths before and after
 if {$sram_master ne ""} {

@@ -326,13 +326,144 @@ proc count_changes {} {
   return [dict create added $added resized $resized moved $moved removed $removed]
 }
 
-# Unroute each net whose pins changed or moved
-proc unroute_touched_nets {} {
+# Shapes of a block's view, pins and obstructions alike, as {layer x1 y1 x2 y2}
+proc master_shapes {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    if {[$box isVia]} {
+      error "eco: [$master getName] has a via in its view, which is not read here"
+    }
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+
+# Box of each shape of a routed net, as {layer x1 y1 x2 y2}, vias by their layers' boxes
+proc wire_shapes {wire} {
+  set boxes {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+    set via_box [$via getBBox]
+    set dx [expr {[$shape xMin] - [$via_box xMin]}]
+    set dy [expr {[$shape yMin] - [$via_box yMin]}]
+    foreach box [$via getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                       [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+  return $boxes
+}
+
+# Take each block's view from the files named, in place of the one that the level's database
+# holds, and return the nets of the level whose wires come within the halo of a shape that the
+# new view has and the old one lacks
+# The database keeps the views that the level was routed on. A block's ECO can add wires near its
+# edge, which its new view keeps, next to the level's own wires; the router checks only the nets
+# that it routes, so such a neighbour is routed again. Each view is read as a library named after
+# its folder, and the block's instances take its master before the routes are opened for edits.
+# The halo is in database units.
+proc take_block_views {lefs halo} {
+  global db_block build
+  set db [ord::get_db]
+  set bin 2000
+  set bins {}
+  set added 0
+  file mkdir $build/views
+  foreach lef $lefs {
+    set library [file tail [file dirname $lef]]
+    set macro [file rootname [file tail $lef]]
+    if {[$db findLib $library] ne "NULL"} {
+      error "eco: the database already holds a library $library"
+    }
+    file delete $build/views/$library.lef
+    file link -symbolic $build/views/$library.lef [file normalize $lef]
+    read_lef $build/views/$library.lef
+    set lib [$db findLib $library]
+    if {$lib eq "NULL" || [$lib findMaster $macro] eq "NULL"} {
+      error "eco: $lef gives no view of $macro"
+    }
+    set master [$lib findMaster $macro]
+    set insts [lmap inst [$db_block getInsts] { expr {[[$inst getMaster] getName] eq $macro ? $inst : [continue]} }]
+    if {$insts eq ""} {
+      error "eco: no instance of $macro in the level"
+    }
+    set old {}
+    foreach shape [master_shapes [[lindex $insts 0] getMaster]] {
+      dict set old $shape 1
+    }
+    set new [lmap shape [master_shapes $master] { expr {[dict exists $old $shape] ? [continue] : $shape} }]
+    foreach inst $insts {
+      if {[$inst getOrient] ne "R0"} {
+        error "eco: [$inst getName] is placed [$inst getOrient]; block views are taken on R0 blocks only"
+      }
+      if {![$inst swapMaster $master]} {
+        error "eco: [$inst getName] cannot take the view of $lef"
+      }
+      lassign [$inst getLocation] x y
+      foreach shape $new {
+        lassign $shape layer x1 y1 x2 y2
+        set box [list [expr {$x + $x1 - $halo}] [expr {$y + $y1 - $halo}] [expr {$x + $x2 + $halo}] [expr {$y + $y2 + $halo}]]
+        for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+          for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+            dict lappend bins $layer,$bx,$by $box
+          }
+        }
+        incr added
+      }
+    }
+    puts "eco: [llength $insts] instances of $macro take the view of $lef, with [llength $new] new shapes"
+  }
+  set near {}
+  foreach net [$db_block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin && ![dict exists $near [$net getName]]} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          if {![dict exists $bins $layer,$bx,$by]} continue
+          foreach box [dict get $bins $layer,$bx,$by] {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+              dict set near [$net getName] 1
+              break
+            }
+          }
+          if {[dict exists $near [$net getName]]} break
+        }
+      }
+      if {[dict exists $near [$net getName]]} break
+    }
+  }
+  puts "eco: $added new shapes placed in the level, [dict size $near] nets of the level near them"
+  return [dict keys $near]
+}
+
+# Unroute each net whose pins changed or moved, and the nets named
+proc unroute_touched_nets {{more_nets {}}} {
   global db_block start_cells start_nets
   set unrouted 0
+  set more {}
+  foreach name $more_nets {
+    dict set more $name 1
+  }
   foreach net [$db_block getNets] {
     if {[$net getWire] eq "NULL"} continue
-    set touched [expr {![dict exists $start_nets [$net getName]] || [net_pins $net] ne [dict get $start_nets [$net getName]]}]
+    set touched [expr {[dict exists $more [$net getName]] || ![dict exists $start_nets [$net getName]]
+                       || [net_pins $net] ne [dict get $start_nets [$net getName]]}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
@@ -384,10 +515,11 @@ proc fill_rows {} {
 }
 
 # Judge the repair, then place, route and fill the changes, and time the level on its extraction
+# The nets named are routed again with the changes.
 # The flow's extraction reads slew above sign-off's parasitics (66.7 ps against 56.5 ps on an
 # untouched wire of the top), so the last report is kept for comparison and sign-off judges the
 # level.
-proc finish_round {resized_drivers} {
+proc finish_round {resized_drivers {more_nets {}}} {
   global platform
   set repaired [report_round repair]
   if {[dict get $repaired hold] < 0 || [dict get $repaired setup] < 0 || [dict get $repaired slew_misses] > 0
@@ -396,7 +528,7 @@ proc finish_round {resized_drivers} {
   }
   legalize_new_cells $resized_drivers
   count_changes
-  unroute_touched_nets
+  unroute_touched_nets $more_nets
   global_route -end_incremental
   route_changes
   fill_rows

@@ -8,6 +8,8 @@ foreach partition $partitions {
   lappend macro_lefs build/${partition}_eco/$partition.lef
   lappend macro_libraries build/${partition}_eco/${partition}_ss.lib
 }
+# The base's database holds the base's views, which the round replaces with these
+set eco_block_views $macro_lefs
 
 # Repair margins
 # Slew and capacitance margins are percentages of the limits, and setup and hold margins are in ps.
