@@ -1019,7 +1019,7 @@ the banks by soft placement blockages, so that only repeaters stand there.
      - 10.368
 
 The finished partitions of the last sign-off run from a clean checkout
-(runs 70 and 71 of the run table) are drawn below, first the bank with its two
+(runs 227 and 228 of the run table) are drawn below, first the bank with its two
 SRAMs on the east side, then the credit manager.
 
 .. image:: images/sb_bank_layout.png

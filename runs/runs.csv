@@ -223,3 +223,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 222,sb_top_900,same run,3.7,0.0,3.3,,0,1813,SIGNOFF PASS: 30 passed; GDS md5 2fe6a362,scan_en_sram_checks.rst
 223,all_900,grade project checks of the same run,15.6,0.0,9.9,,,,flat PASS; dispatch pins +15.6 ps,scan_en_sram_checks.rst
 224,all,.ci/run on a fresh clone of 91fd890 with an empty home,,,,,,,42 passed and 0 failed in 6 min 46 s,scan_en_sram_checks.rst
+225,all_eco,ECO rounds of b9474e8 on a copy of the build of runs 211 to 223,39.1,0.0,9.8,,0,,top takes the ECO partitions' views: 152 nets near 8417 new shapes rerouted; partitions byte for byte the same; GDS md5 64f78dcc,scan_en_sram_checks.rst
+226,sb_top_eco,sign-off of the round of run 225,,,,,0,,routing: nothing fails under the pending row; stopped after the routing verdict,scan_en_sram_checks.rst
+227,sb_bank,make -j2 signoff on a fresh clone of 3660bef,182.5,0.0,14.4,,0,3496,SIGNOFF PASS: 28 passed; GDS md5 88c1ee1d,scan_en_sram_checks.rst
+228,sb_credit,same run,92.6,0.0,9.3,,0,3883,SIGNOFF PASS: 27 passed; GDS md5 8686bc01,scan_en_sram_checks.rst
+229,sb_top,same run,60.4,0.0,9.1,,0,1415,SIGNOFF PASS: 30 passed; GDS md5 9af4acb8,scan_en_sram_checks.rst
+230,all,base project checks of the same run,49.7,0.0,2.0,,,,flat hold +2.0 ps at u_bank2 ack_q; all checks PASS,scan_en_sram_checks.rst
+231,sb_bank_eco,same run,184.8,0.0,14.7,,0,3580,SIGNOFF PASS: 29 passed; GDS md5 2655723d,scan_en_sram_checks.rst
+232,sb_credit_eco,same run,67.9,0.0,10.2,,0,3889,SIGNOFF PASS: 28 passed; GDS md5 6a3f4c97,scan_en_sram_checks.rst
+233,sb_top_eco,same run,35.9,0.0,9.9,,0,1419,SIGNOFF PASS: 30 passed; GDS md5 64f78dcc,scan_en_sram_checks.rst
+234,all_eco,ECO project checks of the same run,30.7,0.0,4.2,,,,flat PASS; all checks PASS,scan_en_sram_checks.rst
+235,sb_top_counter,same run,32.7,0.0,10.2,,0,1441,SIGNOFF PASS: 30 passed; flat +30.7/+10.2; GDS md5 6cf36e5e,scan_en_sram_checks.rst
+236,sb_bank_900,same run,83.8,0.0,13.1,,0,3691,SIGNOFF PASS: 29 passed; GDS md5 0fd2371d,scan_en_sram_checks.rst
+237,sb_credit_900,same run,44.8,0.0,9.6,,0,4018,SIGNOFF PASS: 28 passed; GDS md5 caa7de00,scan_en_sram_checks.rst
+238,sb_top_900,same run,3.7,0.0,3.3,,0,1813,SIGNOFF PASS: 30 passed; GDS md5 2fe6a362,scan_en_sram_checks.rst
+239,all_900,grade project checks and revision figures of the same run,15.6,0.0,9.9,,,,flat PASS; dispatch pins +15.6 ps,scan_en_sram_checks.rst
+240,all,make handoff HANDOFF_JOBS=6 CHECK_JOBS=6 on the build of runs 227 to 239,,,,,,,20 SDC sessions PASS; scan_en and SRAM lines at every level,scan_en_sram_checks.rst
+241,all,make check-cases on the same build,,,,,,,11 cases fail as they must,scan_en_sram_checks.rst

@@ -117,20 +117,20 @@ sb_top_900,timed_endpoints,10322
 sb_top_900,wire_length_um,183483
 sb_top_counter,bench_commit_per_cycle,2
 sb_top_counter,bench_drain_per_cycle,4
-sb_top_counter,cell_area_um2,1441.13
-sb_top_counter,cells_moved_pct,0.0416736
+sb_top_counter,cell_area_um2,1441.5
+sb_top_counter,cells_moved_pct,0.0416632
 sb_top_counter,core_area_um2,53897
 sb_top_counter,die_area_um2,53897
 sb_top_counter,excepted_endpoints,223
 sb_top_counter,exceptions,6
-sb_top_counter,hold_slack_ns,0.010107
+sb_top_counter,hold_slack_ns,0.010188
 sb_top_counter,max_delays_ns,11.25
 sb_top_counter,period_ns,1.25
-sb_top_counter,power_mw,67.1719
-sb_top_counter,setup_slack_ns,0.030527
+sb_top_counter,power_mw,67.1733
+sb_top_counter,setup_slack_ns,0.032658
 sb_top_counter,synth_cells,3678
 sb_top_counter,timed_endpoints,10322
-sb_top_counter,wire_length_um,157869
+sb_top_counter,wire_length_um,157840
 sb_top_eco,bench_commit_per_cycle,2
 sb_top_eco,bench_drain_per_cycle,4
 sb_top_eco,cell_area_um2,1418.62
@@ -139,11 +139,11 @@ sb_top_eco,core_area_um2,53897
 sb_top_eco,die_area_um2,53897
 sb_top_eco,excepted_endpoints,223
 sb_top_eco,exceptions,6
-sb_top_eco,hold_slack_ns,0.010188
+sb_top_eco,hold_slack_ns,0.009866
 sb_top_eco,max_delays_ns,11.25
 sb_top_eco,period_ns,1.25
-sb_top_eco,power_mw,67.1537
-sb_top_eco,setup_slack_ns,0.036415
+sb_top_eco,power_mw,67.1543
+sb_top_eco,setup_slack_ns,0.035909
 sb_top_eco,synth_cells,11684
 sb_top_eco,timed_endpoints,10262
 sb_top_eco,wire_length_um,156235
