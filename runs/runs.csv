@@ -240,3 +240,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 239,all_900,grade project checks and revision figures of the same run,15.6,0.0,9.9,,,,flat PASS; dispatch pins +15.6 ps,scan_en_sram_checks.rst
 240,all,make handoff HANDOFF_JOBS=6 CHECK_JOBS=6 on the build of runs 227 to 239,,,,,,,20 SDC sessions PASS; scan_en and SRAM lines at every level,scan_en_sram_checks.rst
 241,all,make check-cases on the same build,,,,,,,11 cases fail as they must,scan_en_sram_checks.rst
+242,all,.ci/run on a fresh clone of 7b827b0 with an empty home,,,,,,,42 passed and 0 failed in 9 min 8 s,scan_en_sram_checks.rst

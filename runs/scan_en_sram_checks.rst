@@ -304,6 +304,8 @@ this change among them (run 241)::
    case hand-off SDC, scan_en_held: failed as it must
      handoff sdc check: failed, scan_en reaches no endpoint in shift (setup at SS)
 
+CI ran on the commit of this record's figures (run 242: 42 passed, 0 failed).
+
 What stays open
 ---------------
 
