@@ -285,8 +285,8 @@ and credits. A testbench can check these results of it:
   cycle a, the fence holds no bit after cycle a+4 or d+2, whichever is later.
   Where a+4 is later, a bit whose pools have the credits is low in cycle a+5
   and the first younger dispatch can be in cycle a+6; the specification's
-  limit is a+7. If no acknowledge is owed, the fence holds no bit after cycle
-  d+2.
+  limit is a+7. If no acknowledge is owed after cycle d-2, the fence holds no
+  bit after cycle d+2.
 * A bit that is high only for want of store, fence or atomic credits is low at
   most 6 cycles after the acknowledge that returns enough of them. A bit held
   for want of epoch rows is low at most 7 cycles after the acknowledge that
@@ -314,12 +314,12 @@ Ready is low in cycle c+1 only for these reasons:
   equal (then ready is low in cycle c+1 in every case),
 * some bank has fewer than four free entries by the top's count.
 
-The count of a bank is 40 (BANK_ENTRIES) out of reset. It falls by one in
-cycle c+1 for each commit to the bank transferred in cycle c (c+2 for the
-store on port 1 of a same-bank pair). It rises by one in cycle t+1 for each
-drain of the bank transferred in cycle t, and three cycles after its fall for
-each commit that merges into an existing entry. Ready is low in cycle x+1 when
-some count after cycle x is below four.
+The count of a bank is 40 (BANK_ENTRIES) out of reset. It falls by one at
+the end of cycle c+1 for each commit to the bank transferred in cycle c (c+2
+for the store on port 1 of a same-bank pair). It rises by one at the end of
+cycle t+1 for each drain of the bank transferred in cycle t, and three cycles
+after its fall for each commit that merges into an existing entry. Ready is
+low in cycle x+1 when some count at the end of cycle x is below four.
 
 Two commits a cycle are taken when they go to different banks and no bank is
 close to full. A commit with an all-zero mask is taken and drained like any
