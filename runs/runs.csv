@@ -241,3 +241,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note,record
 240,all,make handoff HANDOFF_JOBS=6 CHECK_JOBS=6 on the build of runs 227 to 239,,,,,,,20 SDC sessions PASS; scan_en and SRAM lines at every level,scan_en_sram_checks.rst
 241,all,make check-cases on the same build,,,,,,,11 cases fail as they must,scan_en_sram_checks.rst
 242,all,.ci/run on a fresh clone of 7b827b0 with an empty home,,,,,,,42 passed and 0 failed in 9 min 8 s,scan_en_sram_checks.rst
+243,all,.ci/run on a fresh clone of 355ba7f with an empty home,,,,,,,42 passed and 0 failed in 7 min 19 s; Interface wording only,
